@@ -77,7 +77,7 @@ Ports
    * - ``scan_en``, ``test_mode``
      - in
      - 
-     - Scan shift enable and test mode; 0 in functional use
+     - Scan shift enable and test mode, both 0 in functional use
    * - ``scan_in[22:0]``, ``scan_out[22:0]``
      - in, out
      - clk, hclk
@@ -189,7 +189,7 @@ get a zero-wait OKAY.
    * - 0x0018
      - ``IRQ_STATUS``
      - RW1C
-     - Same bits as ``IRQ_EN``; ``ERROR`` is set whenever a bit of ``ERR`` is set
+     - Same bits as ``IRQ_EN``. ``ERROR`` is set whenever a bit of ``ERR`` is set
    * - 0x001C
      - ``AVG_PAIRS``
      - RW
@@ -209,15 +209,15 @@ get a zero-wait OKAY.
    * - 0x0040 + 4k
      - ``COEF[k]``
      - RW
-     - [15:0] canceller coefficient k = 0 to 15, signed Q1.15; writes refused while ``AVG_BUSY``
+     - [15:0] canceller coefficient k = 0 to 15, signed Q1.15. Writes refused while ``AVG_BUSY``
    * - 0x0400 + 4w
      - ``CODE[w]``
      - RW
-     - [15:0] code store word w = 0 to 255; refused while ``AVG_BUSY``, ``CORR_BUSY`` or ``MBIST_BUSY``
+     - [15:0] code store word w = 0 to 255. Refused while ``AVG_BUSY``, ``CORR_BUSY`` or ``MBIST_BUSY``
    * - 0x2000 + 4b
      - ``TRACE[b]``
      - RO
-     - [31:0] trace bin b = 0 to 2047, signed; refused while ``CLEAR_BUSY`` or ``MBIST_BUSY``
+     - [31:0] trace bin b = 0 to 2047, signed. Refused while ``CLEAR_BUSY`` or ``MBIST_BUSY``
 
 Unused register bits read 0 and ignore writes. Reset values are 0, except ``STATUS.TRACE_INVALID`` (1) and
 ``STATUS.PWR_GOOD``, which follows the pin. ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_EN`` are both set,
@@ -245,7 +245,7 @@ A write to ``CMD`` always completes with OKAY. A command that is refused changes
      - Runs all passes and adds R(L) into every bin. ``IRQ_STATUS.CORR_DONE`` rises when the last bin is written.
    * - ``TRACE_CLEAR``
      - no correlation, clear or MBIST running (averaging may run)
-     - Writes 0 to all 2,048 bins, then clears ``TRACE_INVALID``; ``IRQ_STATUS.CLEAR_DONE`` rises.
+     - Writes 0 to all 2,048 bins, then clears ``TRACE_INVALID``, and ``IRQ_STATUS.CLEAR_DONE`` rises.
    * - ``MBIST_START``
      - nothing busy
      - Runs March C- on all nine macros at once. Afterwards ``MBIST_DONE`` and ``MBIST_RESULT`` are valid, the SRAM
@@ -289,14 +289,14 @@ Concurrent requests
    * - Coefficient write against the LMS update
      - Refused with ERROR while averaging runs. A coefficient read returns the value at some cycle of the update.
    * - Start while busy
-     - Refused (``ERR.CMD_REFUSED``); the running operation goes on unchanged.
+     - Refused (``ERR.CMD_REFUSED``). The running operation goes on unchanged.
    * - Power-down while correlating
      - Deferred until the last bin is written.
    * - Power-good lost mid-pass or mid-drain
-     - Correlation aborted, ``ERR.POWER_LOST``, ``TRACE_INVALID``; no unknown or partial value reaches a bin that
-       is not already counted as invalid.
+     - Correlation aborted, ``ERR.POWER_LOST`` and ``TRACE_INVALID`` set. No unknown or partial value reaches a bin
+       that is not already counted as invalid.
    * - ``rst_n`` during a host transfer
-     - The transfer completes with ERROR, or with OKAY and its full effect if the core had already finished it; a read
-       never returns cleared data with OKAY.
+     - The transfer completes with ERROR, or with OKAY and its full effect if the core had already finished it. A
+       read never returns cleared data with OKAY.
    * - ``hresetn`` during a host transfer
-     - The transfer is dropped on the AHB side; a write already requested may land, with its own address and data.
+     - The transfer is dropped on the AHB side. A write already requested may land, with its own address and data.

@@ -1,0 +1,131 @@
+Yoke-OTDR design review
+=======================
+
+The plan was read against the requirements by readers who had no part in it, with the aim of breaking it. They
+worked concrete cases through the plan step by step and reported only faults that they could show with a failing
+case. Every fault below held for the plan and was fixed, and each fix is now a rule in *Yoke-OTDR specification* or
+*Yoke-OTDR interface*. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the check
+that covers the case. It records what covers each case, not a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - During scan shift the shift data passes through the flops behind ``cor_pwr_req`` and the bank reset, so the
+       supply request toggles at up to 12.5 MHz and the banks are cleared mid-shift. ``test_mode`` also opened the
+       clamps whatever the rail did.
+     - high
+     - In ``test_mode``, ``cor_pwr_req`` is held at 1 and each bank reset comes from ``rst_n``. The clamp enable
+       register and its own power-good synchronizer are kept off the chains, and in ``test_mode`` the clamps open
+       only while that synchronizer shows power-good high.
+     - ``+test=power`` checks ``cor_pwr_req`` held high in ``test_mode``. The scan shift simulation through every
+       chain will check ``cor_pwr_req`` and the bank resets steady during shift, and the floorplan check will hold
+       the chain definitions. Both are not yet run.
+   * - ``hresetn`` one cycle after the bridge raised its request cleared the held address and data. The core side then
+       completed the request and wrote 0 to offset 0.
+     - high
+     - The held address, direction and write data have no reset and load only as the request rises. ``hresetn``
+       clears only the slave and the request flop. A write already requested may land, with its own address and
+       data.
+     - ``+test=reset_fabric`` applies ``hresetn`` at its minimum length at every half ``hclk`` cycle across a write
+       and a read, with an access in the first cycle after it. The register must hold the old or the written value.
+   * - ``cor_pwr_good`` falls during a drain. The two-flop synchronizer and the clamp register leave the clamps open
+       for three capture edges, so unknown values from the dead bank reach the trace accumulator and can be written
+       into a bin.
+     - high
+     - The raw low level of ``cor_pwr_good`` sets the clamp enable register asynchronously, and its release goes
+       through the synchronizer. The abort drops a drain in progress. The board keeps ``VDD_COR`` valid for one core
+       cycle after power-good falls.
+     - ``+test=power_lost`` loses power-good mid-pass and mid-drain on the RTL. The netlist simulation with the bank
+       outputs forced unknown will show that no ``VDD_AON`` flop goes unknown and the trace store is unchanged. Not
+       yet run.
+   * - In ``func_off``, holding the bank clock gates off by case analysis leaves the bank clock pins unclocked, and
+       the setup check reports over 200 unconstrained endpoints. Scan ports had delays only in shift mode.
+     - medium
+     - In ``func_off`` only the clamp enable is held, at 1. The bank clocks propagate in analysis. Scan ports have
+       input and output delays in every mode.
+     - ``signoff run --early`` on both levels, in every mode, in CI. Not yet run.
+   * - A power-up 285 us after a power-down can still see the old high power-good, and opens the clamps on a rail
+       that is falling.
+     - medium
+     - Four-phase supply handshake. After ``cor_pwr_req`` falls the controller waits for the synchronized power-good
+       to be low before it may request again, and a power loss or ``rst_n`` leaves it in that wait.
+     - ``+test=power`` keeps power-good high after the request falls and checks that the request stays low until
+       power-good has fallen.
+   * - With the lane result captured only on ``bc_first``, each pass was captured one pass late, the last pass was
+       never captured, and the first capture held sums from the chain fill (unknown after power-up).
+     - medium
+     - ``bc_first`` restarts the accumulator. ``bc_last`` loads accumulator + term into the result register at each
+       pass's last phase, and a drain follows each ``bc_last``.
+     - ``+test=workload`` compares every bin, bins 0, 127, 128, 1919, 1920 and 2047 among them, with the reference
+       model at the LANES of the build. The netlist power-up test will compare every bin. Not yet run.
+   * - A bank of 1,100 x 520 um holding 14,000 cells (about 3,455 scan flops) reaches 68 to 72% after clock tree and
+       repair, not 58%. A bank large enough left no room for the macros in a die 2.3 mm wide.
+     - high
+     - The bank outline is sized from the final placed area (synthesized area x 1.15 to 1.20 / 0.58, about
+       690,000 um2 or 1,320 x 530 um at 14,000 cells), and the die is widened to about 2.5 mm. Both are set from
+       the first synthesis before freeze.
+     - The floorplan check (``scripts/check_floorplan.tcl``) in CI holds bank utilization and channel width, and the
+       run records give post-route utilization. Not yet run.
+   * - The SRAM input hold at the slow corner is 0.8 to 1.05 ns. With the macro clocks balanced to their registers,
+       about 450 nets miss hold by about 0.6 ns and need some 700 delay cells.
+     - medium
+     - The macros are clocked about 0.5 ns ahead of their registers. The read path gains the same 0.5 ns, and the
+       input setup paths keep several ns.
+     - Top-level timing at the slow and fast corners, with the hold-buffer count in the run record. Not yet run.
+   * - Averaging alternate A and B periods breaks the cyclic correlation. In a summed A period the early phases hold
+       the tail of the previous B period's echo, so with the usual recursive Golay pair a unit echo at lag L (up to
+       1,024) reads 4096 - 4L instead of 4096.
+     - high
+     - Each code is sent for two periods in a row, and only the second is summed.
+     - ``+test=workload`` checks every probe chip in the order of this rule and every bin against the reference
+       model.
+   * - The clamps can close during a correlation with no abort, when the host powers the banks down mid-run or when a
+       power-good dip shorter than a cycle slips past the synchronizer. The zeros from the clamps are then added as
+       results and the run ends with a success status.
+     - high
+     - A power-down asked for during a correlation waits until the last drain has ended. The clamp enable register
+       found set during a correlation or a drain aborts it with ``ERR.POWER_LOST``.
+     - ``+test=accumulate`` asks for a power-down mid-correlation and checks that it waits for the last bin.
+       ``+test=power_lost`` sends a 2 ns power-good dip mid-correlation and checks the abort.
+   * - Repeating a run after an abort adds the passes that had already finished a second time, which shows as a step
+       in the trace (9% at bin 512 in the worked case).
+     - medium
+     - An abort sets ``TRACE_INVALID``, and ``CORR_START`` is refused until ``TRACE_CLEAR``.
+     - ``+test=commands`` aborts a correlation and checks ``TRACE_INVALID`` and the refused ``CORR_START``.
+       ``+test=power_lost`` checks the refusal after each loss.
+   * - An asynchronous ``rst_n`` that lands on a macro write can corrupt SRAM contents that the host expects to keep,
+       and the next correlation then runs on them.
+     - medium
+     - The contents of all nine SRAMs are undefined after ``rst_n``. ``TRACE_INVALID`` resets to 1 and ``AVG_VALID``
+       to 0, so no correlation is accepted until the codes are reloaded, the trace cleared and the averaging
+       repeated.
+     - ``+test=reset_core`` and ``+test=reset_both`` apply ``rst_n`` in mid-traffic, then check the reset values
+       and the refused ``CORR_START``.
+   * - ``rst_n`` during a host read can return cleared data with an OKAY response.
+     - medium
+     - The core-side read data register of the bridge has no reset and loads only before the acknowledge rises.
+     - ``+test=reset_core`` and ``+test=reset_both`` start ``rst_n`` at every half core cycle across a read. A read
+       answered OKAY must return the register's value.
+   * - The power controller's power-good synchronizer resets to 0, so after ``rst_n`` its reset value ends the wait
+       for the old power-good to fall.
+     - medium
+     - That synchronizer resets to 1, so only a low sampled from the pin ends the wait. The clamp's own synchronizer
+       resets to the closed state.
+     - ``+test=power`` applies ``rst_n`` with the old power-good kept high and checks that ``cor_pwr_req`` stays low
+       until power-good falls.
+
+The same readings also worked through the following and found them sound:
+
+- pass counts and trace lengths for LANES of 24, 32 and 40,
+- the lag mapping through the code chain and the bank taps,
+- the widths of the sums, terms, accumulators and bins,
+- the canceller's 8-cycle schedule,
+- the read-modify-write bandwidth of the averager and the trace store, and the code store bandwidth,
+- the IR-drop split of 0.6% and 1.0%,
+- the pin counts on the bank edges and the bottom edge,
+- the port budgets against the wire lengths.
