@@ -2,7 +2,7 @@
 package otdr_pkg;
 
   // CORRELATOR SIZING
-  localparam int LANES = 32;                                   // lanes per bank, 24 to 40
+  localparam int LANES = 24;                                   // lanes per bank, 24 to 40
   localparam int BANKS = 4;
   localparam int CODE_LENGTH = 2048;
   localparam int LAGS_PER_PASS = BANKS * LANES;
@@ -23,8 +23,9 @@ package otdr_pkg;
   localparam int SAMPLE_SPACING = 8;                           // clk cycles between samples, at least
 
   // BANK LATENCIES
-  localparam int BANK_RESULT_LATENCY = 4;                      // bc_last in to lane 0 result on res_data
+  localparam int BANK_RESULT_LATENCY = 5;                      // bc_last in to lane 0 result on res_data
   localparam int BANK_SHIFT_LATENCY = 3;                       // res_shift in to next lane on res_data
+  localparam int CANCELLER_LATENCY = 8;                        // sample_valid in to clean_valid out
 
   // DATAPATH LATENCIES
   localparam int BIST_READ_LATENCY = 3;                        // bist command in to its word on bist_read_data
