@@ -1,0 +1,4 @@
+include flow/common.mk
+include $(filter-out flow/common.mk,$(wildcard flow/*.mk))
+
+.DEFAULT_GOAL := bank-place

@@ -1,0 +1,43 @@
+# TOOLS
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+YOSYS ?= yosys
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+THREADS ?= 4
+export THREADS
+export TMPDIR := /tmp
+
+# KIT VIEWS
+# The kit's views are read where they are installed and never copied here.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export LAYER_RC := $(PLATFORM_DIR)/setRC.tcl
+
+# CELL CHOICES
+# Clock gates and scan flops are placed by the flow itself, never by ABC.
+export DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+export CLOCK_GATE_CELL := sg13g2_slgcp_1
+export TIE_HI := sg13g2_tiehi L_HI
+export TIE_LO := sg13g2_tielo L_LO
+export PORT_BUFFER := sg13g2_buf_2
+
+# CONTENT STAMPS
+# A stage depends on a stamp that changes only when the digest of its inputs and settings does,
+# so a touched but unchanged file reruns nothing.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+@mkdir -p $(@D)
+@{ md5sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:

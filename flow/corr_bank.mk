@@ -1,0 +1,132 @@
+BANK := build/corr_bank
+BANK_RTL := rtl/otdr_pkg.sv rtl/otdr_clock_gate.sv rtl/corr_lane.sv rtl/corr_bank.sv
+BANK_SDC := constraints/corr_bank.sdc
+
+# SYNTHESIS
+BANK_SYNTH_ENV := SYNTH_TOP=corr_bank SYNTH_FILES="$(BANK_RTL)" SYNTH_PERIOD_PS=8695 \
+  SYNTH_NETLIST=$(BANK)/synth.v SYNTH_STATS=$(BANK)/synth_stats.txt
+
+# FLOORPLAN
+# Synthesis at 24 lanes gives 274,900 um2 of logic (18,500 cells, no buffers). The placed
+# database held 1.25 times that: scan flops add 14%, a tie for every flop without a reset 7%,
+# and port and fanout buffers 4%. We allow 4% more for the tree and timing repair, so a final
+# 58% needs 274,900 x 1.30 / 0.58 = 616,000 um2 of core. The height stays at 530 um, so four
+# banks and three 30 um channels stack in 2,210 um. That leaves 138 rows (521.6 um) inside a
+# margin of at least 2.2 um, and 616,000 / 521.6 gives a core 1,182 um wide.
+BANK_FLOORPLAN_ENV := DIE_WIDTH=1186.56 DIE_HEIGHT=530.0 CORE_MARGIN=2.2 PIN_LAYER=Metal3
+
+# POWER GRID
+# Rows start at 3.78 um, so rails lie every 3.78 um from there. Each Metal5 strap runs midway
+# between two rails (the first pair centred at 24.57 and 62.37 um) and repeats every twenty
+# rows. Straps 2 um wide blocked the rails' via stacks to TopMetal1 for two rows on either side
+# (PDN-0178), and at 1.2 um none is blocked.
+BANK_PDN_ENV := M5_STRAP_WIDTH=1.2 M5_STRAP_PITCH=75.6 M5_STRAP_OFFSET=20.19 M5_STRAP_SPACING=36.6 \
+  TM1_STRAP_WIDTH=2.2 TM1_STRAP_PITCH=75.6 TM1_STRAP_OFFSET=13.6
+
+# SCAN
+BANK_SCAN_ENV := SCAN_CHAINS=4 SCAN_BAND_HEIGHT=30 SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out \
+  SCAN_ENABLE_PORT=scan_en TEST_ENABLE_PORT=test_mode
+
+# PLACEMENT AND ROUTING LAYERS
+BANK_PLACE_ENV := PLACE_DENSITY=0.72 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal4 \
+  ROUTING_ADJUSTMENT=0.3
+
+BANK_ENV := DESIGN=corr_bank SDC_FILE=$(BANK_SDC) REPORTS_DIR=$(BANK)/reports SUPPLY_NETS="VDD_COR VSS" \
+  $(BANK_FLOORPLAN_ENV) $(BANK_PDN_ENV) $(BANK_SCAN_ENV) $(BANK_PLACE_ENV)
+
+# FLOORPLAN AND SCAN TARGETS
+BANK_CHECK_ENV := LIMITS_FILE=signoff/corr_bank.limits.toml SYNTH_STATS=$(BANK)/synth_stats.txt \
+  UTILIZATION_TARGET=58 FINAL_GROWTH=1.30 STACK_HEIGHT=2210 STACK_COUNT=4 CHANNEL_MAX=30 \
+  PIN_EDGE=right PIN_LAYERS="Metal2 Metal3 Metal4" CLOCK_PORT=clk CLOCK_PIN_WINDOW=10 \
+  PIN_GROUPS="bc_* {clk rst_n} res_* {scan_en test_mode scan_in* scan_out*}" \
+  MACRO_ORIENTATIONS="R0 MX" GRID_LAYERS="Metal1 Metal5 TopMetal1"
+
+.PHONY: bank-synth bank-place bank-views ci-bank-gpl check-floorplan check-floorplan-case
+
+bank-synth: $(BANK)/synth.v
+bank-place: $(BANK)/placed.odb $(BANK)/reports/placed_summary.txt $(BANK)/reports/floorplan_check.txt \
+  $(BANK)/reports/placed.png
+bank-views: $(BANK)/views/corr_bank.lef $(BANK)/views/corr_bank_slow.lib \
+  $(BANK)/views/corr_bank_typ.lib $(BANK)/views/corr_bank_fast.lib
+
+# STAMPS
+$(BANK)/stamps/synth: FORCE
+	$(call stamp,flow/common.mk flow/synth.tcl $(BANK_RTL),$(BANK_SYNTH_ENV) $(DONT_USE))
+$(BANK)/stamps/floorplan: FORCE
+	$(call stamp,flow/load.tcl flow/corr_bank/floorplan.tcl,$(BANK_FLOORPLAN_ENV))
+$(BANK)/stamps/scan_swap: FORCE
+	$(call stamp,flow/load.tcl flow/scan_swap.tcl,$(BANK_SCAN_ENV))
+$(BANK)/stamps/pdn: FORCE
+	$(call stamp,flow/load.tcl flow/corr_bank/pdn.tcl,$(BANK_PDN_ENV))
+$(BANK)/stamps/gpl: FORCE
+	$(call stamp,flow/load.tcl flow/global_place.tcl $(BANK_SDC),$(BANK_PLACE_ENV))
+$(BANK)/stamps/stitch: FORCE
+	$(call stamp,flow/load.tcl flow/scan_stitch.tcl,$(BANK_SCAN_ENV))
+$(BANK)/stamps/place: FORCE
+	$(call stamp,flow/load.tcl flow/detail_place.tcl $(BANK_SDC),$(BANK_PLACE_ENV))
+$(BANK)/stamps/report: FORCE
+	$(call stamp,flow/load.tcl flow/timing_report.tcl $(BANK_SDC),$(BANK_PLACE_ENV))
+$(BANK)/stamps/check: FORCE
+	$(call stamp,scripts/check_floorplan.tcl signoff/corr_bank.limits.toml,$(BANK_CHECK_ENV))
+$(BANK)/stamps/views: FORCE
+	$(call stamp,flow/load.tcl flow/abstract.tcl $(BANK_SDC),$(BANK_PLACE_ENV))
+
+# STAGES
+$(BANK)/synth.v: $(BANK)/stamps/synth
+	$(BANK_SYNTH_ENV) $(YOSYS) -c flow/synth.tcl > $(BANK)/synth.log 2>&1 || { tail -20 $(BANK)/synth.log; exit 1; }
+	cat $(BANK)/synth_stats.txt
+
+$(BANK)/floorplan.odb: $(BANK)/synth.v $(BANK)/stamps/floorplan
+	$(BANK_ENV) SYNTH_NETLIST=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/corr_bank/floorplan.tcl 2>&1 | tee $(BANK)/floorplan.log
+
+$(BANK)/scan.odb: $(BANK)/floorplan.odb $(BANK)/stamps/scan_swap
+	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/scan_swap.tcl 2>&1 | tee $(BANK)/scan.log
+
+$(BANK)/pdn.odb: $(BANK)/scan.odb $(BANK)/stamps/pdn
+	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/corr_bank/pdn.tcl 2>&1 | tee $(BANK)/pdn.log
+
+$(BANK)/gpl.odb: $(BANK)/pdn.odb $(BANK)/stamps/gpl
+	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/global_place.tcl 2>&1 | tee $(BANK)/gpl.log
+
+$(BANK)/stitched.odb: $(BANK)/gpl.odb $(BANK)/stamps/stitch
+	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/scan_stitch.tcl 2>&1 | tee $(BANK)/stitch.log
+
+$(BANK)/placed.odb: $(BANK)/stitched.odb $(BANK)/stamps/place
+	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(BANK)/placed.def $(OPENROAD_RUN) flow/detail_place.tcl 2>&1 | tee $(BANK)/place.log
+
+$(BANK)/reports/placed_summary.txt: $(BANK)/placed.odb $(BANK)/stamps/report
+	$(BANK_ENV) INPUT_DB=$< REPORT_NAME=placed $(OPENROAD_RUN) flow/timing_report.tcl 2>&1 | tee $(BANK)/report.log
+
+$(BANK)/reports/floorplan_check.txt: $(BANK)/placed.odb $(BANK)/stamps/check
+	$(BANK_ENV) $(BANK_CHECK_ENV) CHECK_DB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $@.log
+	mv $@.log $@
+
+$(BANK)/reports/placed.png: $(BANK)/placed.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(BANK)/placed.def $@
+	test -s $@
+
+$(BANK)/views/corr_bank.lef: $(BANK)/views/corr_bank_slow.lib
+$(BANK)/views/corr_bank_%.lib: $(BANK)/placed.odb $(BANK)/stamps/views
+	$(BANK_ENV) INPUT_DB=$< VIEW_CORNER=$* VIEWS_DIR=$(BANK)/views $(OPENROAD_RUN) flow/abstract.tcl 2>&1 | tee $(BANK)/views_$*.log
+
+# CHECKS
+# CI goes through global placement and stitching only, and holds that database to the
+# constraints in both modes and to the floorplan targets.
+ci-bank-gpl: $(BANK)/stitched.odb
+	$(BANK_ENV) INPUT_DB=$< CHECK_MODE=func_on $(OPENROAD_RUN) flow/ci_checks.tcl 2>&1 | tee $(BANK)/ci_func_on.log
+	$(BANK_ENV) INPUT_DB=$< CHECK_MODE=scan_shift $(OPENROAD_RUN) flow/ci_checks.tcl 2>&1 | tee $(BANK)/ci_scan_shift.log
+	$(BANK_ENV) $(BANK_CHECK_ENV) CHECK_DB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+check-floorplan: $(BANK)/placed.odb
+	$(BANK_ENV) $(BANK_CHECK_ENV) CHECK_DB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# The case moves one pin off the right edge onto Metal5. The check must fail on it and name
+# that pin.
+check-floorplan-case: $(BANK)/stitched.odb
+	mkdir -p build/flowtest
+	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=build/flowtest/moved_pin.odb $(OPENROAD_RUN) tests/cases/floorplan_moved_pin.tcl
+	if $(BANK_ENV) $(BANK_CHECK_ENV) CHECK_DB=build/flowtest/moved_pin.odb $(OPENROAD_RUN) \
+	    scripts/check_floorplan.tcl > build/flowtest/moved_pin.log 2>&1; then \
+	  echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
+	grep -q "pin res_data\[0\]" build/flowtest/moved_pin.log
+	echo "check_floorplan caught the moved pin"
