@@ -27,6 +27,21 @@ read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# BLACK BOXES
+# slang leaves the black box's own parameters on each instance, and OpenSTA's netlist reader
+# refuses an instance with parameters, so they are taken off.
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    set names {}
+    foreach {line name} [regexp -all -inline {parameter \\(\S+)} [tee -q -s result.string dump t:$module]] {
+      lappend names $name
+    }
+    foreach name [lsort -unique $names] {
+      setparam -unset $name t:$module
+    }
+  }
+}
+
 # KEPT REGISTERS
 # A register whose output the RTL marks keep is a deliberate copy, such as a fan-out stage or a
 # lane's own control bit. Flat synthesis would merge equal copies into one register that drives

@@ -1,0 +1,151 @@
+TOP := build/yoke_otdr
+TOP_RTL := rtl/otdr_pkg.sv $(filter-out rtl/otdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC := constraints/yoke_otdr.sdc
+TOP_UPF := upf/yoke_otdr.upf
+TOP_TEST := build/flowtest_top
+KLAYOUT ?= klayout
+SIGNOFF ?= signoff
+
+# MACRO VIEWS
+# The kit's SRAMs are read where they are installed, the banks' views where their flow writes them.
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+BANK_VIEWS := build/corr_bank/views
+sram_libs = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(1).lib)
+TOP_MACRO_ENV := \
+  MACRO_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(BANK_VIEWS)/corr_bank.lef" \
+  MACRO_LIBS_SLOW="$(call sram_libs,slow_1p08V_125C) $(BANK_VIEWS)/corr_bank_slow.lib" \
+  MACRO_LIBS_TYP="$(call sram_libs,typ_1p20V_25C) $(BANK_VIEWS)/corr_bank_typ.lib" \
+  MACRO_LIBS_FAST="$(call sram_libs,fast_1p32V_m55C) $(BANK_VIEWS)/corr_bank_fast.lib"
+
+# SYNTHESIS
+# The banks are black boxes here, hardened by their own flow.
+TOP_SYNTH_ENV := SYNTH_TOP=yoke_otdr SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=corr_bank \
+  SYNTH_MACRO_LIBS="$(call sram_libs,slow_1p08V_125C)" SYNTH_PERIOD_PS=8695 \
+  SYNTH_NETLIST=$(TOP)/synth.v SYNTH_STATS=$(TOP)/synth_stats.txt
+
+# FLOORPLAN
+# The bank column sets the height: four banks of 530 um and three channels of 29.86 um (the
+# 0.42 um track pitch nearest under 30 um) give 2,209.58 um. The width and the 500 x 500 um
+# notch are the specification's outline. Left of the banks, 40.32 um hold the VDD_COR collector.
+# The spine is 160 um from the banks' pin edge to the first macro's side halo.
+#
+# Right of the spine the column holds, from the bottom edge, the host band, the trace store pairs
+# and two averager pairs, each pair facing a channel of logic:
+#   130 host band + 10 halo
+#   + 3 pairs x (2 x 191.34 macros + 2 x 40 pin halos + 40 logic) = 1,508.04
+#   + 2 x 20 between pairs + 10 halo at the top = 1,698.04 um, under the notch at 1,709.58 um.
+# A 40 um halo on each pin edge routed ten SRAMs on this kit where 20 um did not. 40 um of logic
+# takes the capture registers of two 64-bit macros and their read-modify-write adders at about
+# half density.
+TOP_FLOORPLAN_ENV := DIE_WIDTH=2500 NOTCH_WIDTH=500 NOTCH_HEIGHT=500 BANK_CHANNEL=29.86 \
+  LEFT_MARGIN=40.32 SPINE_WIDTH=160 SPINE_GAP=5 SRAM_PIN_HALO=40 SRAM_SIDE_HALO=10 HOST_BAND=130 \
+  TRACE_CHANNEL=40 AVERAGER_CHANNEL=40
+
+# POWER GRID
+# TopMetal2 carries a VSS strap every 50.4 um and a supply strap between, each 10 um wide (40% of
+# the layer). TopMetal1 straps of 10 um alternate every 50.4 um outside the banks. Over the SRAMs,
+# Metal5 straps 2 um wide every 20 um cross their Metal4 supply pins.
+TOP_PDN_ENV := TM2_PITCH=50.4 TM2_WIDTH=10 TM1_WIDTH=10 TM1_PITCH=100.8 TM1_OFFSET=12.6 \
+  COLLECTOR_LEFT=10 COLLECTOR_WIDTH=20 BOTTOM_STRAP=8 BOTTOM_PIN_WIDTH=10 \
+  M5_WIDTH=2 M5_PITCH=20 M5_OFFSET=5
+
+# SCAN
+# Six core chains and one fabric chain follow the sixteen bank chains on the scan ports. The
+# clamp enable register and its synchronizer stay off every chain.
+TOP_SCAN_ENV := SCAN_ENABLE_PORT=scan_en TEST_ENABLE_PORT=test_mode \
+  SCAN_EXCLUDE="u_power_ctrl.clamp_en_reg* u_power_ctrl.clamp_good* u_power_ctrl.u_clamp_good_sync.*" \
+  SCAN_FIRST_STAGES="*.meta_q*" SCAN_DOMAINS="clk 6 hclk 1" SCAN_FIRST_TOP_CHAIN=16 SCAN_CHAIN_PORTS=23 \
+  SCAN_BAND_WIDTH=60
+
+# PLACEMENT AND ROUTING LAYERS
+TOP_PLACE_ENV := PLACE_DENSITY=0.60 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+  ROUTING_ADJUSTMENT=0.3
+
+TOP_ENV := DESIGN=yoke_otdr SDC_FILE=$(TOP_SDC) REPORTS_DIR=$(TOP)/reports SUPPLY_NETS="VDD_AON VDD_COR VSS" \
+  $(TOP_MACRO_ENV) $(TOP_FLOORPLAN_ENV) $(TOP_PDN_ENV) $(TOP_SCAN_ENV) $(TOP_PLACE_ENV)
+
+EARLY_FROM ?= $(TOP)/placed.odb
+
+.PHONY: top-synth top-place top-early check-upf
+
+top-synth: $(TOP)/synth.v
+top-place: $(TOP)/placed.odb $(TOP)/reports/placed_summary.txt $(TOP)/reports/placed.png
+
+# STAMPS
+$(TOP)/stamps/synth: FORCE
+	$(call stamp,flow/common.mk flow/synth.tcl $(TOP_RTL),$(TOP_SYNTH_ENV) $(DONT_USE))
+$(TOP)/stamps/floorplan: FORCE
+	$(call stamp,flow/load.tcl flow/yoke_otdr/floorplan.tcl,$(TOP_FLOORPLAN_ENV))
+$(TOP)/stamps/macros: FORCE
+	$(call stamp,flow/load.tcl flow/yoke_otdr/macros.tcl,$(TOP_FLOORPLAN_ENV))
+$(TOP)/stamps/pins: FORCE
+	$(call stamp,flow/load.tcl flow/yoke_otdr/pins.tcl,$(TOP_FLOORPLAN_ENV))
+$(TOP)/stamps/scan_swap: FORCE
+	$(call stamp,flow/load.tcl flow/scan_swap.tcl,$(TOP_SCAN_ENV))
+$(TOP)/stamps/pdn: FORCE
+	$(call stamp,flow/load.tcl flow/yoke_otdr/pdn.tcl,$(TOP_PDN_ENV))
+$(TOP)/stamps/gpl: FORCE
+	$(call stamp,flow/load.tcl flow/yoke_otdr/libraries.tcl flow/yoke_otdr/global_place.tcl $(TOP_SDC),$(TOP_PLACE_ENV))
+$(TOP)/stamps/stitch: FORCE
+	$(call stamp,flow/load.tcl flow/yoke_otdr/scan_stitch.tcl,$(TOP_SCAN_ENV))
+$(TOP)/stamps/place: FORCE
+	$(call stamp,flow/load.tcl flow/yoke_otdr/libraries.tcl flow/yoke_otdr/detail_place.tcl $(TOP_SDC),$(TOP_PLACE_ENV))
+$(TOP)/stamps/report: FORCE
+	$(call stamp,flow/load.tcl flow/yoke_otdr/libraries.tcl flow/yoke_otdr/timing_report.tcl $(TOP_SDC),$(TOP_PLACE_ENV))
+
+# STAGES
+$(TOP)/synth.v: $(TOP)/stamps/synth
+	$(TOP_SYNTH_ENV) $(YOSYS) -c flow/synth.tcl > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
+	cat $(TOP)/synth_stats.txt
+
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(BANK_VIEWS)/corr_bank.lef $(TOP)/stamps/floorplan
+	$(TOP_ENV) SYNTH_NETLIST=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/yoke_otdr/floorplan.tcl 2>&1 | tee $(TOP)/floorplan.log
+
+$(TOP)/macros.odb: $(TOP)/floorplan.odb $(TOP)/stamps/macros
+	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/yoke_otdr/macros.tcl 2>&1 | tee $(TOP)/macros.log
+
+$(TOP)/pins.odb: $(TOP)/macros.odb $(TOP)/stamps/pins
+	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/yoke_otdr/pins.tcl 2>&1 | tee $(TOP)/pins.log
+
+$(TOP)/scan.odb: $(TOP)/pins.odb $(TOP)/stamps/scan_swap
+	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/scan_swap.tcl 2>&1 | tee $(TOP)/scan.log
+
+$(TOP)/pdn.odb: $(TOP)/scan.odb $(TOP)/stamps/pdn
+	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/yoke_otdr/pdn.tcl 2>&1 | tee $(TOP)/pdn.log
+
+$(TOP)/gpl.odb: $(TOP)/pdn.odb $(BANK_VIEWS)/corr_bank_slow.lib $(TOP)/stamps/gpl
+	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/yoke_otdr/global_place.tcl 2>&1 | tee $(TOP)/gpl.log
+
+$(TOP)/stitched.odb: $(TOP)/gpl.odb $(TOP)/stamps/stitch
+	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/yoke_otdr/scan_stitch.tcl 2>&1 | tee $(TOP)/stitch.log
+
+$(TOP)/placed.odb: $(TOP)/stitched.odb $(BANK_VIEWS)/corr_bank_slow.lib $(BANK_VIEWS)/corr_bank_fast.lib $(TOP)/stamps/place
+	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/placed.def $(OPENROAD_RUN) flow/yoke_otdr/detail_place.tcl 2>&1 | tee $(TOP)/place.log
+
+$(TOP)/reports/placed_summary.txt: $(TOP)/placed.odb $(TOP)/stamps/report
+	$(TOP_ENV) INPUT_DB=$< REPORT_NAME=placed $(OPENROAD_RUN) flow/yoke_otdr/timing_report.tcl 2>&1 | tee $(TOP)/report.log
+
+$(TOP)/reports/placed.png: $(TOP)/placed.odb flow/yoke_otdr/picture.py
+	$(TOP_ENV) PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	  $(KLAYOUT) -zz -r flow/yoke_otdr/picture.py
+
+# CHECKS
+# The early sign-off run judges the constraints of every mode on the placed top, or on its
+# netlist with EARLY_FROM=$(TOP)/synth.v.
+top-early: $(EARLY_FROM)
+	$(SIGNOFF) run signoff/yoke_otdr.toml --early $(EARLY_FROM)
+
+# The UPF check holds the placed top to the power intent. Its case puts a buffer between a bank
+# output and its clamp, as an unguarded repair would. The check must fail on it and name the net.
+TOP_UPF_ENV := UPF_FILE=$(TOP_UPF) CLAMP_PATTERN="*u_clamp.g_bit*"
+
+check-upf: $(TOP)/placed.odb $(TOP_UPF)
+	mkdir -p $(TOP)/reports $(TOP_TEST)
+	$(TOP_UPF_ENV) CHECK_DB=$< $(OPENROAD_RUN) scripts/check_upf.tcl 2>&1 | tee $(TOP)/reports/upf_check.txt
+	INPUT_DB=$< OUTPUT_DB=$(TOP_TEST)/unclamped.odb $(OPENROAD_RUN) tests/cases/upf_unclamped.tcl
+	if $(TOP_UPF_ENV) CHECK_DB=$(TOP_TEST)/unclamped.odb $(OPENROAD_RUN) scripts/check_upf.tcl \
+	    > $(TOP_TEST)/unclamped.log 2>&1; then \
+	  echo "check_upf passed an unclamped bank output"; exit 1; fi
+	grep -q "unclamped: net .* from u_bank2/res_data\[5\]" $(TOP_TEST)/unclamped.log
+	echo "check_upf caught the unclamped bank output"
