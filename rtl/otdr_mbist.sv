@@ -1,0 +1,162 @@
+// Memory BIST: March C- on all nine SRAM macros in parallel through their BIST ports.
+module otdr_mbist
+  import otdr_pkg::BIST_READ_LATENCY;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+
+  // control
+  input  logic           start,
+  output logic           busy,
+  output logic           done,
+  output logic     [8:0] result,
+
+  // BIST ports
+  output logic           bist_enable,
+  output logic           bist_mem_enable,
+  output logic           bist_code_mem_enable,
+  output logic           bist_write_enable,
+  output logic           bist_read_enable,
+  output logic     [8:0] bist_address,
+  output logic           bist_data,
+  input  logic [4*64-1:0] avg_read_data,
+  input  logic    [15:0] code_read_data,
+  input  logic [4*32-1:0] trace_read_data
+);
+
+  localparam int MACROS = 9;
+  localparam int CODE_MACRO = 4;
+  localparam logic [2:0] LAST_ELEMENT = 3'd5;
+
+  // MARCH SEQUENCE
+  // Elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. In the four middle
+  // elements each word is read and then written in the next cycle.
+  logic       running_q;
+  logic [2:0] element_q;
+  logic [8:0] address_q;
+  logic       write_step_q;
+  logic       descending;
+  logic       read_only;
+  logic       write_only;
+  logic       expected;
+  logic       is_write;
+  logic       word_end;
+  logic       element_end;
+
+  assign descending = (element_q == 3'd3) || (element_q == 3'd4);
+  assign write_only = (element_q == 3'd0);
+  assign read_only = (element_q == LAST_ELEMENT);
+  assign expected = (element_q == 3'd2) || (element_q == 3'd4);
+  assign is_write = write_only || write_step_q;
+  assign word_end = write_only || read_only || write_step_q;
+  assign element_end = word_end && (address_q == (descending ? 9'd0 : 9'd511));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+      element_q <= '0;
+      address_q <= '0;
+      write_step_q <= 1'b0;
+    end else if (start) begin
+      running_q <= 1'b1;
+      element_q <= '0;
+      address_q <= '0;
+      write_step_q <= 1'b0;
+    end else if (running_q) begin
+      write_step_q <= !word_end;
+      if (element_end) begin
+        element_q <= element_q + 1'b1;
+        address_q <= ((element_q == 3'd2) || (element_q == 3'd3)) ? 9'd511 : 9'd0;
+        if (element_q == LAST_ELEMENT) begin
+          running_q <= 1'b0;
+        end
+      end else if (word_end) begin
+        address_q <= descending ? address_q - 1'b1 : address_q + 1'b1;
+      end
+    end
+  end
+
+  // PORT REGISTERS
+  // The code store has 256 words, so it is left idle for the upper half of each element.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_enable <= 1'b0;
+      bist_mem_enable <= 1'b0;
+      bist_code_mem_enable <= 1'b0;
+      bist_write_enable <= 1'b0;
+      bist_read_enable <= 1'b0;
+    end else begin
+      bist_enable <= busy;
+      bist_mem_enable <= running_q;
+      bist_code_mem_enable <= running_q && !address_q[8];
+      bist_write_enable <= running_q && is_write;
+      bist_read_enable <= running_q && !is_write;
+    end
+  end
+
+  // Elements 1 and 3 write ones, the others zeros; reads ignore the data.
+  always_ff @(posedge clk) begin
+    bist_address <= address_q;
+    bist_data <= element_q[0];
+  end
+
+  // COMPARE PIPELINE
+  // Each read carries its expected bit and the code store's range to the cycle its word is at
+  // the capture registers.
+  logic [BIST_READ_LATENCY:0] check_q;
+  logic [BIST_READ_LATENCY:0] code_check_q;
+  logic [BIST_READ_LATENCY:0] expected_q;
+  logic [BIST_READ_LATENCY:0] last_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_q <= '0;
+      code_check_q <= '0;
+      last_q <= '0;
+    end else begin
+      check_q <= {check_q[BIST_READ_LATENCY-1:0], running_q && !is_write};
+      code_check_q <= {code_check_q[BIST_READ_LATENCY-1:0], running_q && !is_write && !address_q[8]};
+      last_q <= {last_q[BIST_READ_LATENCY-1:0], running_q && element_end && (element_q == LAST_ELEMENT)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expected_q <= {expected_q[BIST_READ_LATENCY-1:0], expected};
+  end
+
+  // FAIL FLAGS
+  logic [MACROS-1:0] mismatch;
+  logic [MACROS-1:0] checked;
+  logic              compare_expected;
+
+  assign compare_expected = expected_q[BIST_READ_LATENCY];
+
+  for (genvar m = 0; m < 4; m++) begin : g_quad
+    assign mismatch[m] = (avg_read_data[64*m +: 64] != {64{compare_expected}});
+    assign mismatch[5+m] = (trace_read_data[32*m +: 32] != {32{compare_expected}});
+    assign checked[m] = check_q[BIST_READ_LATENCY];
+    assign checked[5+m] = check_q[BIST_READ_LATENCY];
+  end
+
+  assign mismatch[CODE_MACRO] = (code_read_data != {16{compare_expected}});
+  assign checked[CODE_MACRO] = code_check_q[BIST_READ_LATENCY];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= '0;
+      busy <= 1'b0;
+      done <= 1'b0;
+    end else if (start) begin
+      result <= '0;
+      busy <= 1'b1;
+      done <= 1'b0;
+    end else begin
+      result <= result | (checked & mismatch);
+      done <= last_q[BIST_READ_LATENCY];
+      if (last_q[BIST_READ_LATENCY]) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+endmodule
