@@ -23,4 +23,5 @@ for key, value in (("text-visible", "false"), ("cell-box-visible", "false"),
     view.set_config(key, value)
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 1600, 720)
+width, height = (int(size) for size in os.environ.get("PICTURE_SIZE", "1600x720").split("x"))
+view.save_image(picture, width, height)

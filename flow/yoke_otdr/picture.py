@@ -16,4 +16,5 @@ for key, value in (("text-visible", "false"), ("cell-box-visible", "false"),
     view.set_config(key, value)
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ["PICTURE_PNG"], 1600, 1420)
+width, height = (int(size) for size in os.environ.get("PICTURE_SIZE", "1600x1420").split("x"))
+view.save_image(os.environ["PICTURE_PNG"], width, height)

@@ -1,0 +1,27 @@
+SIGNOFF ?= signoff
+CI_OUT := build/signoff/ci
+CI_JOBS ?= 8
+
+.PHONY: ci ci-function ci-early
+
+# CONTINUOUS INTEGRATION
+# Function checks on both levels, the bank through global placement and stitching with its
+# floorplan check and the check's failing case, and the early constraint checks of both
+# levels (the bank on its stitched database, the top on its synthesized netlist).
+ci: ci-function ci-bank-gpl check-floorplan-case ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/corr_bank.toml -j $(CI_JOBS) --out $(CI_OUT)/corr_bank --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/yoke_otdr.toml -j $(CI_JOBS) --out $(CI_OUT)/yoke_otdr --only lock,design,bench,mutants
+
+ci-early: build/corr_bank/stitched.odb build/yoke_otdr/synth.v
+	$(SIGNOFF) run signoff/corr_bank.toml -j $(CI_JOBS) --out $(CI_OUT)/corr_bank_early --early $(BANK)/stitched.odb
+	$(SIGNOFF) run signoff/yoke_otdr.toml -j $(CI_JOBS) --out $(CI_OUT)/yoke_otdr_early --early $(TOP)/synth.v
+
+# RUN RECORD PICTURES
+# Small copies of the placed layouts for runs/ and the README, drawn by the same scripts.
+.PHONY: runs-pictures
+runs-pictures: build/corr_bank/placed.odb build/yoke_otdr/placed.odb
+	PICTURE_SIZE=800x360 $(PYTHON_EXE) flow/picture.py $(BANK)/placed.def runs/corr_bank_placed.png
+	$(TOP_ENV) PICTURE_SIZE=640x566 PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=runs/yoke_otdr_placed.png \
+	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" $(KLAYOUT) -zz -r flow/yoke_otdr/picture.py

@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one flow run at the commit named in its record. Slack is in ns at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty; hold is the worst of the slow and fast
+corners. Clocks are ideal before the clock tree, so placed hold figures are estimates. Overflow and
+DRC counts come from routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `first_synthesis`_
+     - corr_bank, 32 lanes
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 351,193
+   * - `first_synthesis`_
+     - corr_bank, 24 lanes
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 274,862
+   * - `corr_bank_placed`_
+     - corr_bank
+     - detailed placement
+     - +1.169
+     - 0
+     - +0.093
+     - not run
+     - not run
+     - 343,988
+   * - `yoke_otdr_placed`_
+     - yoke_otdr
+     - detailed placement
+     - -0.174
+     - -1.344
+     - -0.525
+     - not run
+     - not run
+     - 424,254
+
+.. _first_synthesis: first_synthesis.rst
+.. _corr_bank_placed: corr_bank_placed.rst
+.. _yoke_otdr_placed: yoke_otdr_placed.rst
