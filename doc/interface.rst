@@ -99,7 +99,8 @@ held low for at least 40 ns, which covers four cycles of both clocks.
 - ``hresetn`` alone clears the AHB slave and the fabric side of the bridge. A write whose request had already been
   raised may still land in the core, and a read has no effect. No core register is changed otherwise. The fabric side
   waits for the core to finish any request in flight before it raises the next one, so a transfer after ``hresetn``
-  never merges with one from before it.
+  never merges with one from before it. A transfer that starts while the slave's own reset synchronizer still holds
+  it, in the first cycles after ``hresetn`` rises, completes with an ERROR response and has no effect.
 - The power controller waits, after ``rst_n``, for the synchronized ``cor_pwr_good`` to be low before it may raise
   ``cor_pwr_req``, and its synchronizer resets to 1, so only a low level sampled from the pin ends that wait.
 
@@ -189,7 +190,8 @@ get a zero-wait OKAY.
    * - 0x0018
      - ``IRQ_STATUS``
      - RW1C
-     - Same bits as ``IRQ_EN``. ``ERROR`` is set whenever a bit of ``ERR`` is set
+     - Same bits as ``IRQ_EN``. ``ERROR`` is high while any bit of ``ERR`` is set and falls when ``ERR`` is cleared;
+       writing it has no effect
    * - 0x001C
      - ``AVG_PAIRS``
      - RW
@@ -220,7 +222,8 @@ get a zero-wait OKAY.
      - [31:0] trace bin b = 0 to 2047, signed. Refused while ``CLEAR_BUSY`` or ``MBIST_BUSY``
 
 Unused register bits read 0 and ignore writes. Reset values are 0, except ``STATUS.TRACE_INVALID`` (1) and
-``STATUS.PWR_GOOD``, which follows the pin. ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_EN`` are both set,
+``STATUS.PWR_GOOD``, which follows the pin (its synchronizer resets to 1, so it reads 1 for up to two core cycles
+after ``rst_n`` rises, while host transfers still get ERROR). ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_EN`` are both set,
 and follows a change within four ``hclk`` cycles.
 
 Commands
@@ -260,7 +263,8 @@ Bank power
 Setting ``CTRL.PWR_REQ`` starts the power-up: ``cor_pwr_req`` rises, the controller waits for the synchronized
 ``cor_pwr_good`` to be high, runs the bank clocks for 16 cycles with the bank reset asserted, releases the reset and
 then opens the clamps, and ``BANKS_READY`` sets. Clearing ``PWR_REQ`` powers down in the reverse order: the clamps
-close, the bank reset asserts, the bank clocks stop and ``cor_pwr_req`` falls. A power-down requested while a
+close and the bank clocks stop, the bank reset asserts and ``cor_pwr_req`` falls. Outside the power-up reset and a
+correlation the bank clocks are gated off. A power-down requested while a
 correlation runs waits until its last bin is written. After ``cor_pwr_req`` falls, the controller waits for the
 synchronized ``cor_pwr_good`` to be low before it raises the request again.
 

@@ -110,15 +110,16 @@ at its edge and every output leaves a register. The shared sizes are in ``otdr_p
      - corr_bank
      - Port registers, A + B and A - B formed once, group registers for every 8 lanes, LANES lanes on one code chain,
        result chain
-     - 14,000 at 32 lanes
+     - 14,000 (planned)
    * - ``corr_lane``
      - corr_bank
      - Code chain stage, term, 36-bit accumulator, result register on the drain chain
      - 420
 
 The top's own logic comes to about 13,500 cells before scan and clock-tree cells (estimate), within its budget of
-15,000. LANES is set within 24 to 40 from the first synthesis, to bring the partition nearest 14,000 cells, and
-``otdr_pkg`` holds 32.
+15,000. LANES is set within 24 to 40 from the first synthesis, to bring the partition nearest 14,000 cells. That
+synthesis gave about 770 cells a lane, so ``otdr_pkg`` holds 24, the nearest the range allows, and a trace takes
+22 passes.
 
 The bank clock gates (one ``otdr_clock_gate`` for each bank), the clamps and the last broadcast stage are top cells
 placed in the spine beside the banks.
@@ -243,10 +244,10 @@ Throughput
 - The averager makes one read and one write of a 48-bit {A, B} word in every 8 cycles. During a pass it streams one
   word a cycle.
 - The code stream needs one 16-bit word of each code every 16 cycles, and the probe one chip in 8 cycles.
-- The trace accumulator makes 4 x LANES read-modify-writes a pass, 128 in 2,048 cycles at 32 lanes, so host reads are
+- The trace accumulator makes 4 x LANES read-modify-writes a pass, 96 in 2,048 cycles at 24 lanes, so host reads are
   served between them.
-- At 32 lanes a trace takes 32,768 cycles of streaming and about 300 cycles of fill and final drain, about 33,100
-  cycles or 288 us (estimate).
+- At 24 lanes a trace takes 22 x 2,048 = 45,056 cycles of streaming and about 250 cycles of fill and final drain,
+  about 45,300 cycles or 394 us (estimate), within the specification's 46,464 (22 passes of at most 2,112 cycles).
 
 The testbench's workload run prints ``FIGURE trace_cycles N``, counted from the cycle in which ``CORR_START`` is
 accepted to the write of the last bin, and marks the same window for power.
@@ -545,12 +546,13 @@ The sizes follow from the cells and the broadcast.
        over synthesis (estimate) and the final placed cells must fill the specification's 58%. The height stays at
        530 um and the width follows the area.
    * - Bank outline, planned
-     - 14,000 cells at about 24 um2 a cell is about 335,000 um2 after synthesis and 400,000 um2 placed (estimates),
-       so about 690,000 um2, or 1,320 x 530 um
+     - Planned at 14,000 cells: about 690,000 um2, or 1,320 x 530 um. Set from the first synthesis at 24 lanes
+       (274,900 um2) with the growth measured after placement (1.25) and 4% more for the tree and repair:
+       274,900 x 1.30 / 0.58 = 616,000 um2, so 1,186.56 x 530 um
    * - Bank column and die height
      - 4 x 530 um + 3 x 30 um = 2,210 um
    * - Die width
-     - 40 um collector margin, 1,320 um banks, 160 um spine and about 980 um for the macro region (the 512x64 is
+     - 40 um collector margin, 1,187 um banks, 160 um spine and about 1,110 um for the macro region (the 512x64 is
        784.5 um wide), about 2,500 um. A wider bank outline comes out of the macro region, which needs about 800 um
        for the 512x64 and its halos (estimate).
    * - Broadcast stages
@@ -583,7 +585,7 @@ Power grid
   TopMetal2 straps run the full width and join the banks' ``VSS``.
 
 Because ``VDD_COR`` comes from the left only, every bank's current flows along the TopMetal2 straps across the
-bank's width, about 1,320 um. The drop grows with the distance from the left edge and is largest at each bank's right
+bank's width, about 1,190 um. The drop grows with the distance from the left edge and is largest at each bank's right
 side, where the group registers and the lanes nearest the pins sit.
 
 IR-drop budget
