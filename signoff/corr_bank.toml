@@ -5,6 +5,16 @@ design = "designs/corr_bank.json"
 synth = "build/corr_bank/synth.v"
 odb = "build/corr_bank/placed.odb"
 
+# The bank is tested where it stands in the top's bench, which needs the top's SRAMs.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
 [[mode]]
 name = "func_on"
 sdc = ["constraints/corr_bank.sdc"]

@@ -42,7 +42,7 @@ placement at both levels with scan chains stitched.
 Open: clock trees (with the SRAMs clocked ahead of their capture registers and the banks balanced
 through their insertion delay), routing, GDS, hand-off views, the full `signoff run` at both levels,
 coverage, gate-level simulation, IR drop, the netlist power simulation, the scan shift simulation and
-flat timing. Misses that are known stand in `signoff/pending` and `tb/pending`.
+flat timing. Misses that are known stand in `signoff/pending`.
 
 ## Use
 
