@@ -63,7 +63,7 @@
     "data": [
       "tests/cases/*.hex"
     ],
-    "seconds": 40,
+    "seconds": 22,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

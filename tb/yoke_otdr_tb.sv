@@ -652,7 +652,7 @@ module yoke_otdr_tb;
     end
     host.check(REG_IRQ_EN, 32'h0, "IRQ_EN after IDLE and BUSY writes");
 
-    // ERR and IRQ_STATUS clear on writing one
+    // ERR clears on writing one, IRQ_STATUS.ERROR follows it
     host.write(REG_CMD, CMD_AVG_START | CMD_TRACE_CLEAR);
     host.check(REG_STATUS, ST_TRACE_INVALID, "STATUS after a command with two bits", ~ST_PWR_GOOD);
     host.check(REG_ERR, ERR_CMD_REFUSED, "ERR after a command with two bits");
@@ -662,13 +662,14 @@ module yoke_otdr_tb;
     repeat (4) @(negedge hclk);
     if (irq !== 1'b1) host.problem("irq low four hclk cycles after IRQ_EN.ERROR set with IRQ_STATUS.ERROR set");
     host.write(REG_IRQ_STATUS, 32'hFFFF_FFEF);
-    host.check(REG_IRQ_STATUS, IRQ_ERROR, "IRQ_STATUS after writing zero to its bit");
+    host.check(REG_IRQ_STATUS, IRQ_ERROR, "IRQ_STATUS.ERROR after writing zero to it");
+    host.write(REG_IRQ_STATUS, IRQ_ERROR);
+    host.check(REG_IRQ_STATUS, IRQ_ERROR, "IRQ_STATUS.ERROR after writing one to it while ERR is set");
     host.write(REG_ERR, 32'hFFFF_FFFE);
     host.check(REG_ERR, ERR_CMD_REFUSED, "ERR after writing zero to its bit");
     host.write(REG_ERR, ERR_CMD_REFUSED);
     host.check(REG_ERR, 32'h0, "ERR after writing one to its bit");
-    host.write(REG_IRQ_STATUS, IRQ_ERROR);
-    host.check(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after writing one to its bit");
+    host.check(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS.ERROR after ERR is cleared");
     repeat (4) @(negedge hclk);
     if (irq !== 1'b0) host.problem("irq high four hclk cycles after IRQ_STATUS cleared");
     host.write(REG_IRQ_EN, 32'h0);
@@ -987,6 +988,7 @@ module yoke_otdr_tb;
     int          landed;
     int          dropped;
     bit          write_okay;
+    int          offset_step;
     real         span;
     real         offset;
     load_case("workload", "workload");
@@ -1022,7 +1024,9 @@ module yoke_otdr_tb;
     landed = 0;
     dropped = 0;
     for (int kind = 0; kind < 2; kind++) begin
+      offset_step = 0;
       for (offset = 1.3; offset < span; offset += hclk_period / 2.0) begin
+        offset_step++;
         old_value = 32'(11'($urandom));
         new_value = old_value ^ 32'h5A5;
         host.write(REG_AVG_PAIRS, old_value);
@@ -1038,25 +1042,33 @@ module yoke_otdr_tb;
           host.problem($sformatf("hresetn sweep: read answered OKAY with %h, register held %h", data, old_value));
         end
         write_okay = outcome == OKAY && kind == 0;
-        // the first access after the reset
-        host.transfer(1'b0, REG_AVG_PAIRS, '0, 3'd2, first, outcome, 1'b1);
-        if (outcome == OKAY && first != old_value && !(kind == 0 && first == new_value)) begin
-          host.problem($sformatf("hresetn sweep: AVG_PAIRS reads %h in the first cycle after the reset, old %h, written %h",
-                               first, old_value, new_value));
+
+        // the first access after the reset goes elsewhere, so that a request left over could not pass for it
+        if (offset_step % 2 == 0) begin
+          host.transfer(1'b0, REG_LMS_MU, '0, 3'd2, first, outcome, 1'b1);
+          if (outcome == OKAY && first != 32'(case_mu)) begin
+            host.problem($sformatf("hresetn sweep: LMS_MU reads %h in the first cycle after the reset, not %h", first, case_mu));
+          end
+        end else begin
+          host.transfer(1'b1, REG_IRQ_EN, 32'(offset_step) & 32'h1F, 3'd2, first, outcome, 1'b1);
+          host.check(REG_IRQ_EN, outcome == OKAY ? 32'(offset_step) & 32'h1F : 32'h0,
+                     $sformatf("hresetn sweep: IRQ_EN after a write in the first cycle answered %s", outcome == OKAY ? "OKAY" : "ERROR"));
+          host.write(REG_IRQ_EN, 32'h0);
         end
         host.read(REG_AVG_PAIRS, data);
+        host.read(REG_AVG_PAIRS, first);
         if (data != old_value && !(kind == 0 && data == new_value)) begin
           host.problem($sformatf("hresetn sweep: AVG_PAIRS holds %h, old %h, written %h (reset %0.1f ns into the %s)",
-                               data, old_value, new_value, offset, kind == 0 ? "write" : "read"));
+                                 data, old_value, new_value, offset, kind == 0 ? "write" : "read"));
         end
         if (write_okay && data != new_value) host.problem($sformatf("hresetn sweep: write answered OKAY but AVG_PAIRS holds %h, not %h", data, new_value));
-        if (outcome == OKAY && first != data) host.problem($sformatf("hresetn sweep: AVG_PAIRS moved from %h to %h after the first access", first, data));
+        if (first != data) host.problem($sformatf("hresetn sweep: AVG_PAIRS moved from %h to %h", data, first));
         if (kind == 0 && data == new_value) landed++;
         if (kind == 0 && data == old_value) dropped++;
         // a write in the first cycle after the reset
         fabric_reset_pulse();
-        host.transfer(1'b1, REG_TRACE_SHIFT, 32'(int'(offset)) & 32'hF, 3'd2, data, outcome, 1'b1);
-        host.check(REG_TRACE_SHIFT, outcome == OKAY ? 32'(int'(offset)) & 32'hF : 32'(case_shift),
+        host.transfer(1'b1, REG_TRACE_SHIFT, 32'(offset_step) & 32'hF, 3'd2, data, outcome, 1'b1);
+        host.check(REG_TRACE_SHIFT, outcome == OKAY ? 32'(offset_step) & 32'hF : 32'(case_shift),
                   $sformatf("hresetn sweep: TRACE_SHIFT after a write in the first cycle answered %s", outcome == OKAY ? "OKAY" : "ERROR"));
         host.write(REG_TRACE_SHIFT, 32'(case_shift));
       end
