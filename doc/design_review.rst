@@ -5,7 +5,8 @@ The plan was read against the requirements by readers who had no part in it, wit
 worked concrete cases through the plan step by step and reported only faults that they could show with a failing
 case. Every fault below held for the plan and was fixed, and each fix is now a rule in *Yoke-OTDR specification* or
 *Yoke-OTDR interface*. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the check
-that covers the case. It records what covers each case, not a result.
+that covers the case. Every bench run named here passes on the RTL under ``signoff run --only bench``; checks on a netlist or a routed
+layout are marked where they have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +49,8 @@ that covers the case. It records what covers each case, not a result.
      - medium
      - In ``func_off`` only the clamp enable is held, at 1. The bank clocks propagate in analysis. Scan ports have
        input and output delays in every mode.
-     - ``signoff run --early`` on both levels, in every mode, in CI. Not yet run.
+     - ``signoff run --early`` on both levels, in every mode, in CI: sdc, constrained and exceptions pass in
+       ``func_on``, ``func_off`` and ``scan_shift`` on the placed top.
    * - A power-up 285 us after a power-down can still see the old high power-good, and opens the clamps on a rail
        that is falling.
      - medium
@@ -69,14 +71,17 @@ that covers the case. It records what covers each case, not a result.
      - The bank outline is sized from the final placed area (synthesized area x 1.15 to 1.20 / 0.58, about
        690,000 um2 or 1,320 x 530 um at 14,000 cells), and the die is widened to about 2.5 mm. Both are set from
        the first synthesis before freeze.
-     - The floorplan check (``scripts/check_floorplan.tcl``) in CI holds bank utilization and channel width, and the
-       run records give post-route utilization. Not yet run.
+     - The floorplan check (``scripts/check_floorplan.tcl``) in CI holds bank utilization and channel width. At 24
+       lanes the outline is 1,186.56 x 530 um and placement reaches 55.8% against the final 58%; post-route
+       utilization is not yet measured.
    * - The SRAM input hold at the slow corner is 0.8 to 1.05 ns. With the macro clocks balanced to their registers,
        about 450 nets miss hold by about 0.6 ns and need some 700 delay cells.
      - medium
      - The macros are clocked about 0.5 ns ahead of their registers. The read path gains the same 0.5 ns, and the
        input setup paths keep several ns.
-     - Top-level timing at the slow and fast corners, with the hold-buffer count in the run record. Not yet run.
+     - Top-level timing at the slow and fast corners, with the hold-buffer count in the run record. Before the clock
+       tree the placed top shows the expected misses (405 SRAM input endpoints, -0.525 ns); the tree with advanced
+       macro clocks is not yet built.
    * - Averaging alternate A and B periods breaks the cyclic correlation. In a summed A period the early phases hold
        the tail of the previous B period's echo, so with the usual recursive Golay pair a unit echo at lag L (up to
        1,024) reads 4096 - 4L instead of 4096.
