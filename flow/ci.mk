@@ -7,14 +7,15 @@ CI_JOBS ?= 8
 # CONTINUOUS INTEGRATION
 # Function checks on both levels, the bank through global placement and stitching with its
 # floorplan check and the check's failing case, and the early constraint checks of both
-# levels (the bank on its stitched database, the top on its synthesized netlist).
+# levels (the bank on its stitched database, the top on its synthesized netlist with the
+# placed bank's Liberty, so that paths into and out of the banks are judged too).
 ci: ci-function ci-bank-gpl check-floorplan-case ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/corr_bank.toml -j $(CI_JOBS) --out $(CI_OUT)/corr_bank --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/yoke_otdr.toml -j $(CI_JOBS) --out $(CI_OUT)/yoke_otdr --only lock,design,bench,mutants
 
-ci-early: build/corr_bank/stitched.odb build/yoke_otdr/synth.v
+ci-early: build/corr_bank/stitched.odb build/yoke_otdr/synth.v bank-views
 	$(SIGNOFF) run signoff/corr_bank.toml -j $(CI_JOBS) --out $(CI_OUT)/corr_bank_early --early $(BANK)/stitched.odb
 	$(SIGNOFF) run signoff/yoke_otdr.toml -j $(CI_JOBS) --out $(CI_OUT)/yoke_otdr_early --early $(TOP)/synth.v
 
