@@ -75,7 +75,8 @@
       "+test=reset_both",
       "+test=power",
       "+test=power_lost",
-      "+test=accumulate"
+      "+test=accumulate",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -104,6 +104,15 @@ held low for at least 40 ns, which covers four cycles of both clocks.
 - The power controller waits, after ``rst_n``, for the synchronized ``cor_pwr_good`` to be low before it may raise
   ``cor_pwr_req``, and its synchronizer resets to 1, so only a low level sampled from the pin ends that wait.
 
+Test mode
+---------
+
+``test_mode`` and ``scan_en`` are 0 in functional use. With ``test_mode`` at 1 the reset synchronizers are bypassed,
+so each reset takes effect and ends with its port, and a transfer started as ``hresetn`` or ``rst_n`` rises completes
+with OKAY and its full effect. ``cor_pwr_req`` is held at 1, each bank reset follows ``rst_n``, the clock gates pass
+the clock, and the clamps open only while the clamp's own power-good synchronizer shows power-good high. Shift data
+therefore never toggles the supply request or clears the banks.
+
 Samples and probe
 -----------------
 

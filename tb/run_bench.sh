@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 BUILD=build/tb
 THREADS=${THREADS:-4}
 PERIOD_NS=8.695
-TESTS=(workload regs commands mbist reset_core reset_fabric reset_both power power_lost accumulate)
+TESTS=(workload regs commands mbist reset_core reset_fabric reset_both power power_lost accumulate test_mode)
 if [ $# -gt 0 ]; then
   TESTS=("$@")
 fi

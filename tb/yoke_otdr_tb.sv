@@ -1304,6 +1304,94 @@ module yoke_otdr_tb;
     accept_trace();
   endtask
 
+  // TEST MODE
+  bit request_watch = 1'b0;
+
+  always @(negedge clk) begin
+    if (request_watch && cor_pwr_req !== 1'b1) host.problem($sformatf("cor_pwr_req is %b in test_mode", cor_pwr_req));
+  end
+
+  // With test_mode high the reset synchronizers are bypassed from the reset ports, so a transfer put on the bus as
+  // either reset rises is served at once, with OKAY and its full effect.
+  task automatic test_test_mode();
+    logic [31:0] data;
+    logic [31:0] id;
+    logic [31:0] status;
+    logic [31:0] value;
+    int          outcome;
+    real         offsets [5] = '{0.7, 2.3, 4.1, 6.2, 8.4};
+    load_case("workload", "workload");
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+    #1;
+    request_watch = 1'b1;
+    power_on_reset();
+
+    // reset values, with the request held up
+    host.read(REG_ID, id);
+    host.check(REG_CTRL, 32'h0, "test_mode: CTRL after reset");
+    host.check(REG_IRQ_EN, 32'h0, "test_mode: IRQ_EN after reset");
+    host.check(REG_AVG_PAIRS, 32'h0, "test_mode: AVG_PAIRS after reset");
+    host.read_status(status);
+    if ((status & ~ST_PWR_GOOD) != ST_TRACE_INVALID) host.problem($sformatf("test_mode: STATUS %h after reset, expected TRACE_INVALID alone", status));
+
+    // a core register is still refused while rst_n is low
+    rst_n = 1'b0;
+    host.expect_error(1'b0, REG_ID, "test_mode: read while rst_n is low");
+    host.expect_error(1'b1, REG_IRQ_EN, "test_mode: write while rst_n is low", 3'd2, 32'h1F);
+    rst_n = 1'b1;
+    repeat (4) @(negedge hclk);
+    host.check(REG_IRQ_EN, 32'h0, "test_mode: IRQ_EN written while rst_n was low");
+
+    // rst_n alone, then a write and a read in the first cycle after it
+    for (int kind = 0; kind < 2; kind++) begin
+      foreach (offsets[i]) begin
+        value = 32'(i + 1 + 8 * kind) & 32'h1F;
+        @(posedge hclk);
+        #(offsets[i]);
+        core_reset_pulse();
+        host.transfer(kind == 0, kind == 0 ? REG_IRQ_EN : REG_ID, value, 3'd2, data, outcome, 1'b1);
+        if (outcome != OKAY) host.problem($sformatf("test_mode: %s in the first cycle after rst_n (%0.1f ns after hclk) answered %s",
+                                                    kind == 0 ? "write" : "read", offsets[i], outcome == ERROR ? "ERROR" : "nothing"));
+        if (kind == 1 && outcome == OKAY && data != id) host.problem($sformatf("test_mode: ID read in the first cycle after rst_n returned %h", data));
+        host.check(REG_IRQ_EN, kind == 0 ? value : 32'h0, $sformatf("test_mode: IRQ_EN after a %s in the first cycle after rst_n",
+                                                                    kind == 0 ? "write" : "read"));
+      end
+    end
+
+    // hresetn alone, then a write and a read in the first cycle after it
+    for (int kind = 0; kind < 2; kind++) begin
+      foreach (offsets[i]) begin
+        value = 32'(11'($urandom) | 11'h100);
+        host.write(REG_AVG_PAIRS, value);
+        @(posedge hclk);
+        #(offsets[i]);
+        fabric_reset_pulse();
+        host.transfer(kind == 0, kind == 0 ? REG_TRACE_SHIFT : REG_AVG_PAIRS, value & 32'hF, 3'd2, data, outcome, 1'b1);
+        if (outcome != OKAY) host.problem($sformatf("test_mode: %s in the first cycle after hresetn (%0.1f ns after hclk) answered %s",
+                                                    kind == 0 ? "write" : "read", offsets[i], outcome == ERROR ? "ERROR" : "nothing"));
+        if (kind == 1 && outcome == OKAY && data != value) host.problem($sformatf("test_mode: AVG_PAIRS read in the first cycle after hresetn returned %h, not %h", data, value));
+        if (kind == 0) host.check(REG_TRACE_SHIFT, value & 32'hF, "test_mode: TRACE_SHIFT after a write in the first cycle after hresetn");
+        host.check(REG_AVG_PAIRS, value, "test_mode: AVG_PAIRS across hresetn");
+      end
+    end
+
+    // both resets together, released away from an hclk edge
+    @(negedge hclk);
+    #1.3;
+    both_reset_pulse();
+    host.transfer(1'b0, REG_AVG_PAIRS, '0, 3'd2, data, outcome, 1'b1);
+    if (outcome != OKAY || data != 32'h0) host.problem($sformatf("test_mode: AVG_PAIRS read in the first cycle after both resets answered %s with %h",
+                                                                 outcome == OKAY ? "OKAY" : "ERROR", data));
+
+    // leaving test_mode hands the request back to CTRL.PWR_REQ, which is clear
+    request_watch = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b0;
+    repeat (4) @(negedge clk);
+    if (cor_pwr_req !== 1'b0) host.problem("cor_pwr_req still high after test_mode fell with CTRL.PWR_REQ clear");
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1325,6 +1413,7 @@ module yoke_otdr_tb;
       "power": test_power();
       "power_lost": test_power_lost();
       "accumulate": test_accumulate();
+      "test_mode": test_test_mode();
       default: host.give_up($sformatf("no test named %s", test_name));
     endcase
     finish_run();
