@@ -12,8 +12,8 @@ CI_JOBS ?= 8
 ci: ci-function ci-bank-gpl check-floorplan-case ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/corr_bank.toml -j $(CI_JOBS) --out $(CI_OUT)/corr_bank --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/yoke_otdr.toml -j $(CI_JOBS) --out $(CI_OUT)/yoke_otdr --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/corr_bank.toml -j $(CI_JOBS) --out $(CI_OUT)/corr_bank --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/yoke_otdr.toml -j $(CI_JOBS) --out $(CI_OUT)/yoke_otdr --only lock,design,bench,coverage,mutants
 
 ci-early: build/corr_bank/stitched.odb build/yoke_otdr/synth.v bank-views
 	$(SIGNOFF) run signoff/corr_bank.toml -j $(CI_JOBS) --out $(CI_OUT)/corr_bank_early --early $(BANK)/stitched.odb
