@@ -400,7 +400,9 @@ module yoke_otdr_tb;
     host.command(CMD_AVG_START);
     start_averaging_count(case_samples);
     fork
-      feed_samples(case_samples, spacing, overrun_every);
+      // The decimator goes on after the last averaged sample. The extra samples must neither
+      // emit a probe chip nor adapt the canceller.
+      feed_samples(case_samples + 4, spacing, overrun_every);
       begin
         host.read_status(status);
         if ((status & ST_AVG_BUSY) == 0) host.problem($sformatf("AVG_BUSY clear after AVG_START (STATUS %h)", status));
