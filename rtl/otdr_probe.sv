@@ -12,6 +12,7 @@ module otdr_probe (
   input  logic        sample_valid,
   output logic        probe_chip,
   output logic        probe_valid,
+  output logic        running,                          // the current sample belongs to the averaging
 
   // code store word fetch
   output logic        fetch_req,
@@ -30,6 +31,7 @@ module otdr_probe (
   logic        last_sample;
 
   assign last_sample = (phase_q == 11'd2047) && (period_q == {pairs_q, 2'b11});
+  assign running = running_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -316,14 +316,17 @@ module yoke_otdr
     .sample_overrun (sample_overrun)
   );
 
-  // The canceller adapts only on samples taken while averaging runs.
+  // The canceller takes exactly the samples that the probe counts. The averager stays busy for
+  // the canceller's latency after the last one, so its busy flag would also pass the next sample.
+  logic probe_running;
+
   otdr_canceller u_canceller (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .start         (avg_start),
     .adapt_en      (lms_adapt),
     .mu            (lms_mu),
-    .sample_valid  (sample_valid && avg_busy),
+    .sample_valid  (sample_valid && probe_running),
     .sample_data   (sample_data),
     .pattern_data  (pattern_data),
     .coef_wr       (coef_wr),
@@ -382,6 +385,7 @@ module yoke_otdr
     .sample_valid  (sample_valid),
     .probe_chip    (probe_chip),
     .probe_valid   (probe_valid),
+    .running       (probe_running),
     .fetch_req     (fetch_req),
     .fetch_address (fetch_address),
     .fetch_valid   (fetch_valid),
