@@ -54,6 +54,15 @@ DRC counts come from routing, which no run has reached yet.
      - not run
      - not run
      - 424,254
+   * - `yoke_otdr_placed`_ (canceller feed fixed)
+     - yoke_otdr
+     - detailed placement
+     - -0.109
+     - -0.441
+     - -0.507
+     - not run
+     - not run
+     - 423,194
 
 .. _first_synthesis: first_synthesis.rst
 .. _corr_bank_placed: corr_bank_placed.rst

@@ -50,5 +50,19 @@ of their registers. ``check_upf.tcl`` passes: four banks on ``VDD_COR``, every o
 ``VDD_AON``, 160 clamp inputs under ``u_power_ctrl.clamp_en_reg``. ``signoff run --early`` passes
 sdc, constrained and exceptions in ``func_on``, ``func_off`` and ``scan_shift`` on the placed database.
 
+Rerun after the canceller feed fix
+----------------------------------
+
+The canceller now takes exactly the samples that the probe counts (one AND input changed). The rerun
+at commit 4007110 gave 20,030 logic cells at synthesis and 26,376 placed (423,194 um2, 29.7%), and::
+
+  slow  setup wns   -0.109 ns  tns     -0.441 ns
+  slow  hold  wns   -0.507 ns  tns    -94.712 ns
+  fast  setup wns    1.268 ns  tns      0.000 ns
+  fast  hold  wns   -0.217 ns  tns    -41.124 ns
+
+The worst setup paths are still the LMS update from ``lms_mu`` into ``u_canceller.coef_q``. The picture
+above is from this rerun.
+
 Next: the clock tree with advanced macro clocks and the banks balanced through their insertion
 delay, then timing repair and routing.

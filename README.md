@@ -16,27 +16,27 @@ routing, GDS and the full sign-off runs have not been made yet.
 
 ## Targets and results
 
-Figures are from commit 140b458 and the runs named; placed timing has ideal clocks, 5% OCV and the
+Figures are from commit 4007110 (corr_bank's from 140b458, whose RTL and flow it shares) and the runs named; placed timing has ideal clocks, 5% OCV and the
 specification's uncertainty, so it is an estimate until the tree is built.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.695 ns, setup uncertainty 0.26 ns | corr_bank placed WNS +1.169 ns; yoke_otdr placed WNS -0.174 ns (within the trial bound of -0.43 ns) | runs/corr_bank_placed.rst, runs/yoke_otdr_placed.rst |
-| Hold, slow and fast corners | 0.05 ns uncertainty | corr_bank +0.093 ns; yoke_otdr -0.525 ns at the SRAM inputs, before the tree | same |
+| Core clock, slow corner | 8.695 ns, setup uncertainty 0.26 ns | corr_bank placed WNS +1.169 ns; yoke_otdr placed WNS -0.109 ns (within the trial bound of -0.43 ns) | runs/corr_bank_placed.rst, runs/yoke_otdr_placed.rst |
+| Hold, slow and fast corners | 0.05 ns uncertainty | corr_bank +0.093 ns; yoke_otdr -0.507 ns at the SRAM inputs, before the tree | same |
 | Trace time | at most 46,464 cycles | 45,270 cycles at 24 lanes (22 passes) | bench run `test=workload`, `signoff run --only bench` |
 | Partition utilization | 58% final | 55.8% placed, outline sized for 58% after tree and repair | runs/corr_bank_placed.rst |
 | Channels between partitions | at most 30 um | 29.86 um | runs/yoke_otdr_placed.rst |
 | I/O budgets (3.5 in, 3.9 out, 5.0 AHB) | in the SDC from the mean clock arrival | `signoff run --early` passes sdc, constrained, exceptions in every mode on both levels | CI |
-| Unclamped partition outputs | zero | zero in the placed top (`make check-upf`: 160 clamp inputs) | runs/yoke_otdr_placed.rst |
+| Unclamped partition outputs | zero | zero in the placed top (`make check-upf`: 160 clamp inputs, all under the clamp enable register) | runs/yoke_otdr_placed.rst |
 | Static IR drop | 2% at 1.25 x workload power (0.6% bank, 1.0% top) | not run | |
 | Netlist power simulation with `VDD_COR` off | no `VDD_AON` flop unknown, first trace matches | not run on a netlist | |
-| Cells | bank 14,000 planned, 28,000 locked; top 15,000 planned, 30,000 locked | bank 18,508; top own logic 20,109 (synthesis) | runs/first_synthesis.rst |
+| Cells | bank 14,000 planned, 28,000 locked; top 15,000 planned, 30,000 locked | bank 18,508; top own logic 20,030 (synthesis; the canceller alone is about 13,700) | runs/first_synthesis.rst |
 
 ## Closed and open
 
 Closed: specification and interface (doc/), bit-exact model (model/), all RTL units, the self-checking
-bench (ten runs passing on RTL, with the workload's trace checked bin by bin), mutants on the top's
-bench, constraints for `func_on`, `func_off` and `scan_shift`, the UPF, and the flow through detailed
+bench (eleven runs passing on RTL, with the workload's trace checked bin by bin), coverage (top 98.9% of
+lines and 98.6% of branches, bank 100%), mutants (top: 28 of 30 and 17 of 20 in control logic caught), constraints for `func_on`, `func_off` and `scan_shift`, the UPF, and the flow through detailed
 placement at both levels with scan chains stitched.
 
 Open: clock trees (with the SRAMs clocked ahead of their capture registers and the banks balanced
