@@ -31,8 +31,22 @@ BANK_SCAN_ENV := SCAN_CHAINS=4 SCAN_BAND_HEIGHT=30 SCAN_IN_PORT=scan_in SCAN_OUT
 BANK_PLACE_ENV := PLACE_DENSITY=0.72 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal4 \
   ROUTING_ADJUSTMENT=0.3
 
+# CLOCK TREE
+# Leaf clusters of 8 keep the kit's fanout limit of 8 on the clock too. Left to itself the tree
+# builder took sg13g2_buf_16 for every stage, which raised the block from 58% to 61%, so it is
+# given the 4 and 8 strengths only.
+BANK_CTS_ENV := CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=100 CTS_BUFFERS="sg13g2_buf_4 sg13g2_buf_8" \
+  SETUP_MARGIN=0.05 HOLD_MARGIN=0.05
+
+# ROUTING
+# Metal3 is the only horizontal signal layer below Metal5, so it keeps most of its tracks while
+# Metal2 gives up the share that pin access needs. Fill leaves out decap cells, which break M1.b.
+BANK_ROUTE_ENV := LAYER_ADJUSTMENTS="Metal2 0.65 Metal3 0.15 Metal4 0.15" ANTENNA_CELL=sg13g2_antennanp \
+  ANTENNA_MARGIN=30 ANTENNA_ROUNDS=3 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
 BANK_ENV := DESIGN=corr_bank SDC_FILE=$(BANK_SDC) REPORTS_DIR=$(BANK)/reports SUPPLY_NETS="VDD_COR VSS" \
-  $(BANK_FLOORPLAN_ENV) $(BANK_PDN_ENV) $(BANK_SCAN_ENV) $(BANK_PLACE_ENV)
+  $(BANK_FLOORPLAN_ENV) $(BANK_PDN_ENV) $(BANK_SCAN_ENV) $(BANK_PLACE_ENV) $(BANK_CTS_ENV) $(BANK_ROUTE_ENV)
 
 # FLOORPLAN AND SCAN TARGETS
 BANK_CHECK_ENV := LIMITS_FILE=signoff/corr_bank.limits.toml SYNTH_STATS=$(BANK)/synth_stats.txt \
@@ -41,13 +55,19 @@ BANK_CHECK_ENV := LIMITS_FILE=signoff/corr_bank.limits.toml SYNTH_STATS=$(BANK)/
   PIN_GROUPS="bc_* {clk rst_n} res_* {scan_en test_mode scan_in* scan_out*}" \
   MACRO_ORIENTATIONS="R0 MX" GRID_LAYERS="Metal1 Metal5 TopMetal1"
 
-.PHONY: bank-synth bank-place bank-views ci-bank-gpl check-floorplan check-floorplan-case
+.PHONY: bank-synth bank-place bank-views bank-cts bank-route bank-gds bank-final-views ci-bank-gpl \
+  check-floorplan check-floorplan-case
 
 bank-synth: $(BANK)/synth.v
 bank-place: $(BANK)/placed.odb $(BANK)/reports/placed_summary.txt $(BANK)/reports/floorplan_check.txt \
   $(BANK)/reports/placed.png
 bank-views: $(BANK)/views/corr_bank.lef $(BANK)/views/corr_bank_slow.lib \
   $(BANK)/views/corr_bank_typ.lib $(BANK)/views/corr_bank_fast.lib
+bank-cts: $(BANK)/cts.odb
+bank-route: $(BANK)/routed.odb
+bank-gds: $(BANK)/routed.gds
+bank-final-views: $(BANK)/final/corr_bank.v $(BANK)/final/corr_bank.lef $(BANK)/final/corr_bank_slow.lib \
+  $(BANK)/final/corr_bank_typ.lib $(BANK)/final/corr_bank_fast.lib
 
 # STAMPS
 $(BANK)/stamps/synth: FORCE
@@ -66,6 +86,14 @@ $(BANK)/stamps/place: FORCE
 	$(call stamp,flow/load.tcl flow/detail_place.tcl $(BANK_SDC),$(BANK_PLACE_ENV))
 $(BANK)/stamps/report: FORCE
 	$(call stamp,flow/load.tcl flow/timing_report.tcl $(BANK_SDC),$(BANK_PLACE_ENV))
+$(BANK)/stamps/cts: FORCE
+	$(call stamp,flow/load.tcl flow/cts.tcl $(BANK_SDC),$(BANK_PLACE_ENV) $(BANK_CTS_ENV) $(DONT_USE))
+$(BANK)/stamps/route: FORCE
+	$(call stamp,flow/load.tcl flow/route.tcl $(BANK_SDC),$(BANK_PLACE_ENV) $(BANK_ROUTE_ENV) $(DONT_USE))
+$(BANK)/stamps/gds: FORCE
+	$(call stamp,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds,$(PLATFORM_DIR))
+$(BANK)/stamps/finish: FORCE
+	$(call stamp,flow/load.tcl flow/finish.tcl $(BANK_SDC),$(BANK_PLACE_ENV))
 $(BANK)/stamps/check: FORCE
 	$(call stamp,scripts/check_floorplan.tcl signoff/corr_bank.limits.toml,$(BANK_CHECK_ENV))
 $(BANK)/stamps/views: FORCE
@@ -108,6 +136,35 @@ $(BANK)/reports/placed.png: $(BANK)/placed.odb flow/picture.py
 $(BANK)/views/corr_bank.lef: $(BANK)/views/corr_bank_slow.lib
 $(BANK)/views/corr_bank_%.lib: $(BANK)/placed.odb $(BANK)/stamps/views
 	$(BANK_ENV) INPUT_DB=$< VIEW_CORNER=$* VIEWS_DIR=$(BANK)/views $(OPENROAD_RUN) flow/abstract.tcl 2>&1 | tee $(BANK)/views_$*.log
+
+$(BANK)/cts.odb: $(BANK)/placed.odb $(BANK)/stamps/cts
+	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(BANK)/cts.log
+
+$(BANK)/routed.def $(BANK)/routed.spef: $(BANK)/routed.odb
+$(BANK)/routed.odb: $(BANK)/cts.odb $(BANK)/stamps/route
+	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(BANK)/routed.def OUTPUT_SPEF=$(BANK)/routed.spef \
+	  $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(BANK)/route.log
+
+# GDS
+# The technology file names its LEFs relative to the DEF's folder, and a GDS streamed with
+# unresolved LEFs loses its vias with only a warning, so the copy is written beside the DEF.
+$(BANK)/klayout.lyt: $(BANK)/stamps/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEF) --reference-dir $(BANK) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(BANK)/routed.gds: $(BANK)/routed.def $(BANK)/klayout.lyt
+	$(KLAYOUT) -zz -rd design_name=corr_bank -rd in_def=$< -rd in_files=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(BANK)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BANK)/gds.log
+	! grep -q -i -E "error|warn" $(BANK)/gds.log
+
+# FINAL VIEWS
+# One session a corner, as for the placed views. The netlist and the abstract come with the slow one.
+$(BANK)/final/corr_bank.v $(BANK)/final/corr_bank.lef: $(BANK)/final/corr_bank_slow.lib
+$(BANK)/final/corr_bank_%.lib: $(BANK)/routed.odb $(BANK)/routed.spef $(BANK)/stamps/finish
+	$(BANK_ENV) INPUT_DB=$< SPEF_FILE=$(BANK)/routed.spef VIEW_CORNER=$* VIEWS_DIR=$(BANK)/final \
+	  $(OPENROAD_RUN) flow/finish.tcl 2>&1 | tee $(BANK)/final_$*.log
 
 # CHECKS
 # CI goes through global placement and stitching only, and holds that database to the

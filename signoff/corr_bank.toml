@@ -3,7 +3,8 @@ design = "designs/corr_bank.json"
 
 [files]
 synth = "build/corr_bank/synth.v"
-odb = "build/corr_bank/placed.odb"
+odb = "build/corr_bank/routed.odb"
+gds = "build/corr_bank/routed.gds"
 
 # The bank is tested where it stands in the top's bench, which needs the top's SRAMs.
 [[macro]]
