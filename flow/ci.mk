@@ -21,8 +21,11 @@ ci-early: build/corr_bank/stitched.odb build/yoke_otdr/synth.v bank-views
 
 # RUN RECORD PICTURES
 # Small copies of the placed layouts for runs/ and the README, drawn by the same scripts.
-.PHONY: runs-pictures
+.PHONY: runs-pictures runs-pictures-routed
 runs-pictures: build/corr_bank/placed.odb build/yoke_otdr/placed.odb
 	PICTURE_SIZE=800x360 $(PYTHON_EXE) flow/picture.py $(BANK)/placed.def runs/corr_bank_placed.png
 	$(TOP_ENV) PICTURE_SIZE=640x566 PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=runs/yoke_otdr_placed.png \
 	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" $(KLAYOUT) -zz -r flow/yoke_otdr/picture.py
+
+runs-pictures-routed: build/corr_bank/routed.odb
+	PICTURE_SIZE=800x360 $(PYTHON_EXE) flow/picture.py build/corr_bank/routed.def runs/corr_bank_routed.png

@@ -4,7 +4,7 @@ Runs
 Each row is one flow run at the commit named in its record. Slack is in ns at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty; hold is the worst of the slow and fast
 corners. Clocks are ideal before the clock tree, so placed hold figures are estimates. Overflow and
-DRC counts come from routing, which no run has reached yet.
+DRC counts come from routing.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +45,15 @@ DRC counts come from routing, which no run has reached yet.
      - not run
      - not run
      - 343,988
+   * - `corr_bank_routed`_
+     - corr_bank
+     - routed, GDS, signoff timing, layout, drc, lvs
+     - +1.172
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 360,539
    * - `yoke_otdr_placed`_
      - yoke_otdr
      - detailed placement
@@ -67,3 +76,4 @@ DRC counts come from routing, which no run has reached yet.
 .. _first_synthesis: first_synthesis.rst
 .. _corr_bank_placed: corr_bank_placed.rst
 .. _yoke_otdr_placed: yoke_otdr_placed.rst
+.. _corr_bank_routed: corr_bank_routed.rst
