@@ -11,8 +11,9 @@ slave on its own 100 MHz clock. The top level `yoke_otdr` holds nine SRAMs and e
 
 ![Placed yoke_otdr](runs/yoke_otdr_placed.png)
 
-The design is **not signed off**. Both levels are placed on their designed floorplans; clock trees,
-routing, GDS and the full sign-off runs have not been made yet.
+The design is **not signed off**. Both levels are placed on their designed floorplans. `corr_bank` is
+also routed to GDS, and signoff's timing, layout, DRC and LVS checks pass on it; the top has no clock
+tree or routing yet, and no full sign-off run has been made at either level.
 
 ## Targets and results
 
@@ -21,14 +22,14 @@ specification's uncertainty, so it is an estimate until the tree is built.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.695 ns, setup uncertainty 0.26 ns | corr_bank placed WNS +1.169 ns; yoke_otdr placed WNS -0.109 ns (within the trial bound of -0.43 ns) | runs/corr_bank_placed.rst, runs/yoke_otdr_placed.rst |
-| Hold, slow and fast corners | 0.05 ns uncertainty | corr_bank +0.093 ns; yoke_otdr -0.507 ns at the SRAM inputs, before the tree | same |
+| Core clock, slow corner | 8.695 ns, setup uncertainty 0.26 ns | corr_bank routed, signoff +1.172 ns (runs/corr_bank_routed.rst); corr_bank placed WNS +1.169 ns; yoke_otdr placed WNS -0.109 ns (within the trial bound of -0.43 ns) | runs/corr_bank_placed.rst, runs/yoke_otdr_placed.rst |
+| Hold, slow and fast corners | 0.05 ns uncertainty | corr_bank routed, signoff +0.043 ns; yoke_otdr -0.507 ns at the SRAM inputs, before the tree | same |
 | Trace time | at most 46,464 cycles | 45,270 cycles at 24 lanes (22 passes) | bench run `test=workload`, `signoff run --only bench` |
-| Partition utilization | 58% final | 55.8% placed, outline sized for 58% after tree and repair | runs/corr_bank_placed.rst |
+| Partition utilization | 58% final | 58.49% routed, half a point over (the tree and repair took 4.7% against the 4% allowed) | runs/corr_bank_routed.rst |
 | Channels between partitions | at most 30 um | 29.86 um | runs/yoke_otdr_placed.rst |
 | I/O budgets (3.5 in, 3.9 out, 5.0 AHB) | in the SDC from the mean clock arrival | `signoff run --early` passes sdc, constrained, exceptions in every mode on both levels | CI |
 | Unclamped partition outputs | zero | zero in the placed top (`make check-upf`: 160 clamp inputs, all under the clamp enable register) | runs/yoke_otdr_placed.rst |
-| Static IR drop | 2% at 1.25 x workload power (0.6% bank, 1.0% top) | not run | |
+| Static IR drop | 2% at 1.25 x workload power (0.6% bank, 1.0% top) | bank 0.040% at its workload power; top not run | runs/corr_bank_routed.rst |
 | Netlist power simulation with `VDD_COR` off | no `VDD_AON` flop unknown, first trace matches | not run on a netlist | |
 | Cells | bank 14,000 planned, 28,000 locked; top 15,000 planned, 30,000 locked | bank 18,508; top own logic 20,030 (synthesis; the canceller alone is about 13,700) | runs/first_synthesis.rst |
 
@@ -39,8 +40,12 @@ bench (eleven runs passing on RTL, with the workload's trace checked bin by bin)
 lines and 98.6% of branches, bank 100%), mutants (top: 28 of 30 and 17 of 20 in control logic caught), constraints for `func_on`, `func_off` and `scan_shift`, the UPF, and the flow through detailed
 placement at both levels with scan chains stitched.
 
-Open: clock trees (with the SRAMs clocked ahead of their capture registers and the banks balanced
-through their insertion delay), routing, GDS, hand-off views, the full `signoff run` at both levels,
+Also closed for `corr_bank`: clock tree, routing with no violation, antennas, fill, GDS, final netlist
+and views (`make bank-cts bank-route bank-gds bank-final-views`).
+
+Open: the top's clock tree (with the SRAMs clocked ahead of their capture registers and the banks
+balanced through their insertion delay), its routing and GDS, the top reading the routed bank's views,
+hand-off views, the full `signoff run` at both levels,
 coverage, gate-level simulation, IR drop, the netlist power simulation, the scan shift simulation and
 flat timing. Misses that are known stand in `signoff/pending`.
 
@@ -54,6 +59,7 @@ with the flow platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
 |---|---|
 | `bash .ci/run` | the test command: `make ci` (function checks with mutants on both levels, the bank through global placement with its floorplan check and that check's failing case, early constraint checks on both levels) |
 | `make bank-place bank-views` | corr_bank through detailed placement, then its LEF and Liberty for the top |
+| `make bank-cts bank-route bank-gds bank-final-views` | corr_bank through clock tree, routing (about 40 minutes on 4 threads) and GDS, with its final netlist and views |
 | `make top-place` | yoke_otdr through detailed placement |
 | `make check-floorplan check-upf` | the floorplan and scan check of the bank, the UPF and clamp check of the top |
 | `tb/run_bench.sh` | the bench's runs in Verilator, outside `signoff` |
