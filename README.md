@@ -57,7 +57,7 @@ with the flow platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (function checks with mutants on both levels, the bank through global placement with its floorplan check and that check's failing case, early constraint checks on both levels) |
+| `bash .ci/run` | the test command: `make ci` (function checks with coverage and mutants on both levels, the bank through global placement with its floorplan check and that check's failing case, early constraint checks on both levels) |
 | `make bank-place bank-views` | corr_bank through detailed placement, then its LEF and Liberty for the top |
 | `make bank-cts bank-route bank-gds bank-final-views` | corr_bank through clock tree, routing (about 40 minutes on 4 threads) and GDS, with its final netlist and views |
 | `make top-place` | yoke_otdr through detailed placement |
