@@ -47,7 +47,7 @@ DRC counts come from routing.
      - 343,988
    * - `corr_bank_routed`_
      - corr_bank
-     - routed, GDS, signoff timing, layout, drc, lvs
+     - routed, GDS, SIGNOFF PASS
      - +1.172
      - 0
      - +0.043

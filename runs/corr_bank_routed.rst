@@ -67,6 +67,16 @@ grid, constrained, exceptions, clocks, sdc, routing, power and ir; ``--only drc,
 The routed utilization is 58.49%, half a point over the specification's 58%: the outline allowed 4%
 for the tree and repair, and they took 4.7%. Widening the bank by about 12 um would bring it to 58%.
 
+Full sign-off
+-------------
+
+A whole ``signoff run signoff/corr_bank.toml`` then ran in 16 minutes on 6 cores: 26 checks passed
+(function, logic, timing, layout and decks), gatesim passed but failed on a pending row that nothing
+failed under any more, and record failed for want of runs/signoff.csv. With the row removed, the
+same run with ``--record`` (11 minutes on 12 cores) ended::
+
+  SIGNOFF PASS corr_bank: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
 Open: the top still reads the placed bank's views (slow clock-to-output 0.46 ns against 1.64 ns with
 the tree); the final views use nominal extraction at every corner; OpenROAD's own fanout report counts
 antenna diodes as loads (signoff does not).
