@@ -12,7 +12,7 @@ slave on its own 100 MHz clock. The top level `yoke_otdr` holds nine SRAMs and e
 ![Placed yoke_otdr](runs/yoke_otdr_placed.png)
 
 The design is **not signed off**. Both levels are placed on their designed floorplans. `corr_bank` is
-routed to GDS and its full `signoff run` gives SIGNOFF PASS (27 checks, commit 7b7da4d's RTL and flow;
+routed to GDS and its full `signoff run` gives SIGNOFF PASS (27 checks, on the RTL and flow of commit a7999be, unchanged since;
 runs/corr_bank_routed.rst), though its routed utilization is 58.49% against the specification's 58%.
 The top has no clock tree or routing yet and no full sign-off run.
 
