@@ -90,7 +90,11 @@ $(BANK)/stamps/report: FORCE
 $(BANK)/stamps/cts: FORCE
 	$(call stamp,flow/load.tcl flow/cts.tcl $(BANK_SDC),$(BANK_PLACE_ENV) $(BANK_CTS_ENV) $(DONT_USE))
 $(BANK)/stamps/route: FORCE
-	$(call stamp,flow/load.tcl flow/route.tcl $(BANK_SDC),$(BANK_PLACE_ENV) $(BANK_ROUTE_ENV) $(DONT_USE))
+	$(call stamp,flow/load.tcl flow/route.tcl flow/route_summary.tcl $(BANK_SDC),$(BANK_PLACE_ENV) \
+	  $(BANK_ROUTE_ENV) $(DONT_USE))
+$(BANK)/stamps/route_finish: FORCE
+	$(call stamp,flow/load.tcl flow/route_finish.tcl flow/route_summary.tcl $(BANK_SDC),$(BANK_PLACE_ENV) \
+	  $(BANK_ROUTE_ENV) $(DONT_USE))
 $(BANK)/stamps/gds: FORCE
 	$(call stamp,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds,$(PLATFORM_DIR))
 $(BANK)/stamps/finish: FORCE
@@ -142,9 +146,11 @@ $(BANK)/cts.odb: $(BANK)/placed.odb $(BANK)/stamps/cts
 	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(BANK)/cts.log
 
 $(BANK)/routed.def $(BANK)/routed.spef: $(BANK)/routed.odb
-$(BANK)/routed.odb: $(BANK)/cts.odb $(BANK)/stamps/route
+$(BANK)/detailed.odb: $(BANK)/cts.odb $(BANK)/stamps/route
+	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(BANK)/route.log
+$(BANK)/routed.odb: $(BANK)/detailed.odb $(BANK)/stamps/route_finish
 	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(BANK)/routed.def OUTPUT_SPEF=$(BANK)/routed.spef \
-	  $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(BANK)/route.log
+	  $(OPENROAD_RUN) flow/route_finish.tcl 2>&1 | tee $(BANK)/route_finish.log
 
 # GDS
 # The technology file names its LEFs relative to the DEF's folder, and a GDS streamed with

@@ -143,7 +143,10 @@ $(TOP)/stamps/cts: FORCE
 	$(call stamp,flow/load.tcl flow/cts.tcl flow/yoke_otdr/clock_prepare.tcl flow/yoke_otdr/clock_branches.tcl \
 	  $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(DONT_USE))
 $(TOP)/stamps/route: FORCE
-	$(call stamp,flow/load.tcl flow/route.tcl flow/yoke_otdr/route_prepare.tcl $(TOP_SDC),$(TOP_PLACE_ENV) \
+	$(call stamp,flow/load.tcl flow/route.tcl flow/route_summary.tcl flow/yoke_otdr/route_prepare.tcl \
+	  $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(DONT_USE))
+$(TOP)/stamps/route_finish: FORCE
+	$(call stamp,flow/load.tcl flow/route_finish.tcl flow/route_summary.tcl $(TOP_SDC),$(TOP_PLACE_ENV) \
 	  $(TOP_ROUTE_ENV) $(DONT_USE))
 $(TOP)/stamps/gds: FORCE
 	$(call stamp,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_GDS_FILES),$(PLATFORM_DIR))
@@ -192,9 +195,11 @@ $(TOP)/cts.odb: $(TOP)/placed.odb $(TOP)/stamps/cts
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(TOP)/cts.log
 
 $(TOP)/routed.def $(TOP)/routed.spef: $(TOP)/routed.odb
-$(TOP)/routed.odb: $(TOP)/cts.odb $(TOP)/stamps/route
+$(TOP)/detailed.odb: $(TOP)/cts.odb $(TOP)/stamps/route
+	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(TOP)/route.log
+$(TOP)/routed.odb: $(TOP)/detailed.odb $(TOP)/stamps/route_finish
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/routed.def OUTPUT_SPEF=$(TOP)/routed.spef \
-	  $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(TOP)/route.log
+	  $(OPENROAD_RUN) flow/route_finish.tcl 2>&1 | tee $(TOP)/route_finish.log
 
 # GDS
 # The kit's cells and SRAMs and the bank's own GDS are merged under the top's DEF, with the
