@@ -180,6 +180,69 @@ package otdr_tb_pkg;
       end
     endtask
 
+    // Two transfers pipelined as AHB-Lite allows: the second address phase is on the bus through the whole data
+    // phase of the first and is taken on the edge that completes it. Both resets must stay high.
+    task pipelined(input bit first_write, input logic [15:0] first_address, input logic [31:0] first_wdata,
+                   input bit second_write, input logic [15:0] second_address, input logic [31:0] second_wdata,
+                   output logic [31:0] first_rdata, output int first_outcome,
+                   output logic [31:0] second_rdata, output int second_outcome);
+      int ticket;
+      int waits;
+      bit ready;
+      ticket = next_ticket++;
+      while (ticket != serving) @(negedge bus.hclk);
+
+      // first address phase
+      @(negedge bus.hclk);
+      bus.hsel = 1'b1;
+      bus.haddr = first_address;
+      bus.htrans = 2'b10;
+      bus.hwrite = first_write;
+      bus.hsize = 3'd2;
+      address_phase_ns = $realtime;
+      bus.address_phases++;
+      waits = 0;
+      forever begin
+        ready = bus.hreadyout === 1'b1;
+        @(posedge bus.hclk);
+        if (ready) break;
+        @(negedge bus.hclk);
+        if (++waits > 4000) give_up($sformatf("pipelined address phase at 0x%04h never accepted", first_address));
+      end
+
+      // first data phase, second address phase
+      @(negedge bus.hclk);
+      bus.haddr = second_address;
+      bus.hwrite = second_write;
+      bus.hwdata = first_write ? first_wdata : 32'($urandom);
+      bus.address_phases++;
+      waits = 0;
+      while (bus.hreadyout !== 1'b1) begin
+        @(negedge bus.hclk);
+        if (++waits > 4000) give_up($sformatf("pipelined transfer at 0x%04h hangs in its data phase", first_address));
+      end
+      first_outcome = bus.hresp === 1'b1 ? ERROR : OKAY;
+      first_rdata = bus.hrdata;
+      @(posedge bus.hclk);
+
+      // second data phase
+      @(negedge bus.hclk);
+      idle();
+      bus.hwdata = second_write ? second_wdata : 32'($urandom);
+      waits = 0;
+      while (bus.hreadyout !== 1'b1) begin
+        @(negedge bus.hclk);
+        if (++waits > 4000) give_up($sformatf("pipelined transfer at 0x%04h hangs in its data phase", second_address));
+      end
+      second_outcome = bus.hresp === 1'b1 ? ERROR : OKAY;
+      second_rdata = bus.hrdata;
+      @(posedge bus.hclk);
+      completion_ns = $realtime;
+      transfers += 2;
+      if (bus.hresetn !== 1'b1) give_up("hresetn fell during a pipelined pair");
+      serving++;
+    endtask
+
     task write(input logic [15:0] address, input logic [31:0] data);
       logic [31:0] unused;
       int          outcome;

@@ -606,6 +606,43 @@ module yoke_otdr_tb;
     host.check(REG_CODE + 16'h0010, 32'h0000_5AC3, "CODE[4] unused bits");
     host.write(REG_CODE + 16'h0010, {16'h0, code_words[4]});
 
+    // pipelined pairs, each to its own address
+    begin
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      int          first_outcome;
+      int          second_outcome;
+      host.pipelined(1'b1, REG_AVG_PAIRS, 32'h3C5, 1'b0, REG_TRACE_SHIFT, '0, first_data, first_outcome, second_data, second_outcome);
+      if (first_outcome != OKAY || second_outcome != OKAY || second_data != 32'h9) begin
+        host.problem($sformatf("pipelined write then read answered %0d and %0d, TRACE_SHIFT %h", first_outcome, second_outcome, second_data));
+      end
+      host.pipelined(1'b1, REG_TRACE_SHIFT, 32'h5, 1'b1, REG_LMS_MU, 32'hA, first_data, first_outcome, second_data, second_outcome);
+      if (first_outcome != OKAY || second_outcome != OKAY) host.problem("pipelined write pair answered ERROR");
+      host.pipelined(1'b0, REG_LMS_MU, '0, 1'b0, REG_AVG_PAIRS, '0, first_data, first_outcome, second_data, second_outcome);
+      if (first_outcome != OKAY || second_outcome != OKAY || first_data != 32'hA || second_data != 32'h3C5) begin
+        host.problem($sformatf("pipelined read pair answered %0d and %0d with LMS_MU %h and AVG_PAIRS %h", first_outcome, second_outcome, first_data, second_data));
+      end
+      host.pipelined(1'b0, REG_TRACE_SHIFT, '0, 1'b1, REG_CODE + 16'h001C, 32'h1234, first_data, first_outcome, second_data, second_outcome);
+      if (first_outcome != OKAY || second_outcome != OKAY || first_data != 32'h5) begin
+        host.problem($sformatf("pipelined read then code write answered %0d and %0d, TRACE_SHIFT %h", first_outcome, second_outcome, first_data));
+      end
+      host.pipelined(1'b1, REG_CODE + 16'h0320, 32'hBEEF, 1'b0, REG_CODE + 16'h001C, '0, first_data, first_outcome, second_data, second_outcome);
+      if (first_outcome != OKAY || second_outcome != OKAY || second_data != 32'h1234) begin
+        host.problem($sformatf("pipelined code write then read answered %0d and %0d, CODE[7] %h", first_outcome, second_outcome, second_data));
+      end
+      host.check(REG_CODE + 16'h0320, 32'hBEEF, "CODE[200] after a pipelined write");
+      host.check(REG_TRACE_SHIFT, 32'h5, "TRACE_SHIFT after a pipelined write");
+      host.pipelined(1'b1, REG_ID, 32'hFFFF, 1'b1, REG_IRQ_EN, 32'h3, first_data, first_outcome, second_data, second_outcome);
+      if (first_outcome != ERROR || second_outcome != OKAY) begin
+        host.problem($sformatf("pipelined write to ID then IRQ_EN answered %0d and %0d, expected ERROR then OKAY", first_outcome, second_outcome));
+      end
+      host.check(REG_IRQ_EN, 32'h3, "IRQ_EN written behind a refused write");
+      host.check(REG_ID, id, "ID after a refused pipelined write");
+      host.write(REG_IRQ_EN, 32'h0);
+      host.write(REG_CODE + 16'h001C, {16'h0, code_words[7]});
+      host.write(REG_CODE + 16'h0320, {16'h0, code_words[200]});
+    end
+
     host.expect_error(1'b1, REG_ID, "write to ID");
     host.check(REG_ID, id, "ID after a refused write");
     host.expect_error(1'b1, REG_STATUS, "write to STATUS", 3'd2, 32'hFFFF_FFFF);
@@ -795,6 +832,7 @@ module yoke_otdr_tb;
     host.expect_accepted(CMD_CORR_START, "second CORR_START");
     #20000;
     host.expect_accepted(CMD_ABORT, "ABORT during a correlation");
+    host.check(REG_CODE + 16'h02A8, {16'h0, code_words[170]}, "CODE[170] read straight after ABORT of a correlation");
     host.check(REG_STATUS, ST_TRACE_INVALID, "STATUS after ABORT of a correlation",
               ST_TRACE_INVALID | ST_CORR_BUSY);
     host.check(REG_IRQ_STATUS, 32'h0, "no CORR_DONE after ABORT", IRQ_CORR_DONE);
@@ -1184,6 +1222,36 @@ module yoke_otdr_tb;
     host.write(REG_IRQ_STATUS, 32'h1F);
   endtask
 
+  // Code reads refused while the correlation runs, and served with the stored word from the first transfer that
+  // reaches the core after the loss has stopped it.
+  real loss_ns = 0.0;
+
+  task automatic code_reads_across_loss(input string what);
+    logic [31:0] data;
+    int          outcome;
+    int          word;
+    int          refused;
+    int          served;
+    refused = 0;
+    served = 0;
+    for (int n = 0; n < 24; n++) begin
+      word = (37 * n + 11) % 256;
+      host.transfer(1'b0, REG_CODE + 16'(4 * word), '0, 3'd2, data, outcome);
+      if (outcome == OKAY) begin
+        served++;
+        if (!supply_dead) host.problem($sformatf("%s: CODE[%0d] read served while the correlation ran", what, word));
+        if (data != {16'h0, code_words[word]}) host.problem($sformatf("%s: CODE[%0d] reads %h, stored %h", what, word, data, code_words[word]));
+      end else begin
+        refused++;
+        if (supply_dead && host.address_phase_ns > loss_ns + 300.0) begin
+          host.problem($sformatf("%s: CODE[%0d] read refused %0.1f ns after power-good fell", what, word, host.address_phase_ns - loss_ns));
+        end
+      end
+    end
+    if (refused == 0 || served == 0) host.problem($sformatf("%s: %0d code reads refused and %0d served, expected some of each", what, refused, served));
+    $display("%s: %0d code reads refused during the correlation, %0d served after it stopped", what, refused, served);
+  endtask
+
   task automatic test_power_lost();
     logic [31:0] data;
     int          updated;
@@ -1202,8 +1270,17 @@ module yoke_otdr_tb;
     clear_trace();
     host.write(REG_IRQ_STATUS, 32'h1F);
     host.expect_accepted(CMD_CORR_START, "CORR_START before the loss mid-pass");
-    #(3000.0 * clk_period);
-    lose_power();
+    fork
+      begin
+        #(3000.0 * clk_period);
+        lose_power();
+        loss_ns = $realtime;
+      end
+      begin
+        #(3000.0 * clk_period - 1200.0);
+        code_reads_across_loss("power-good lost mid-pass");
+      end
+    join
     expect_power_lost("power-good lost mid-pass");
 
     // mid-drain: wait until a bin in the middle of the first drain shows its new value
