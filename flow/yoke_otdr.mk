@@ -93,15 +93,24 @@ TOP_CTS_ENV := CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=250 CTS_BUFFERS="sg13g2_buf_8
 # no overflow at 35% of Metal2. The same settings after a change of net names ended one gcell
 # over on Metal5 (25 wires on 24 tracks) at the left end of the band under the notch, and the
 # detailed router refuses congested guides (DRT-0352). Metal5 carries 9% of the demand, so it
-# keeps all its tracks. Diodes go beside the bank pins before routing.
-TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0" \
-  ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 ANTENNA_ROUNDS=3 \
-  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  ROUTE_PREPARE_TCL=flow/yoke_otdr/route_prepare.tcl
+# keeps all its tracks. On the bank views of this build the left end of that band was again one
+# wire over (27 on 26 horizontal tracks, Metal3 and Metal5) after 50 extra iterations, and still
+# one over with 0.25 on Metal3. With 0.2 it ended with no overflow after 10, at 26% of Metal3.
+# Diodes go beside the bank pins before routing.
+TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0" \
+  ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 ROUTE_PREPARE_TCL=flow/yoke_otdr/route_prepare.tcl
+
+# ANTENNA ROUNDS, FILL AND EXTRACTION
+# A repair round after the first detailed route sent the router back over the whole die (12,300
+# violations at its first pass) and then stalled for 45 minutes in one tile. The top takes no round
+# until the nets that need one are known, so the antennas left after the first detailed route
+# stand in route_antennas.txt.
+TOP_FINISH_ENV := ANTENNA_ROUNDS=0 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 TOP_ENV := DESIGN=yoke_otdr SDC_FILE=$(TOP_SDC) REPORTS_DIR=$(TOP)/reports SUPPLY_NETS="VDD_AON VDD_COR VSS" \
   $(TOP_MACRO_ENV) $(TOP_FLOORPLAN_ENV) $(TOP_PDN_ENV) $(TOP_SCAN_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) \
-  $(TOP_ROUTE_ENV)
+  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV)
 
 EARLY_FROM ?= $(TOP)/placed.odb
 
@@ -147,7 +156,7 @@ $(TOP)/stamps/route: FORCE
 	  $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(DONT_USE))
 $(TOP)/stamps/route_finish: FORCE
 	$(call stamp,flow/load.tcl flow/route_finish.tcl flow/route_summary.tcl $(TOP_SDC),$(TOP_PLACE_ENV) \
-	  $(TOP_ROUTE_ENV) $(DONT_USE))
+	  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(DONT_USE))
 $(TOP)/stamps/gds: FORCE
 	$(call stamp,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_GDS_FILES),$(PLATFORM_DIR))
 $(TOP)/stamps/finish: FORCE
