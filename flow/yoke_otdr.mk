@@ -119,7 +119,7 @@ EARLY_FROM ?= $(TOP)/placed.odb
 top-synth: $(TOP)/synth.v
 top-place: $(TOP)/placed.odb $(TOP)/reports/placed_summary.txt $(TOP)/reports/placed.png
 top-cts: $(TOP)/cts.odb
-top-route: $(TOP)/routed.odb
+top-route: $(TOP)/routed.odb $(TOP)/reports/routed.png
 top-gds: $(TOP)/routed.gds
 top-final-views: $(TOP)/final/yoke_otdr.v $(TOP)/final/yoke_otdr.lef $(TOP)/final/yoke_otdr_slow.lib \
   $(TOP)/final/yoke_otdr_typ.lib $(TOP)/final/yoke_otdr_fast.lib
@@ -200,6 +200,10 @@ $(TOP)/reports/placed.png: $(TOP)/placed.odb flow/yoke_otdr/picture.py
 	$(TOP_ENV) PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" \
 	  $(KLAYOUT) -zz -r flow/yoke_otdr/picture.py
 
+$(TOP)/reports/routed.png: $(TOP)/routed.odb flow/yoke_otdr/picture.py
+	$(TOP_ENV) PICTURE_DEF=$(TOP)/routed.def PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	  $(KLAYOUT) -zz -r flow/yoke_otdr/picture.py
+
 $(TOP)/cts.odb: $(TOP)/placed.odb $(TOP)/stamps/cts
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(TOP)/cts.log
 
@@ -246,11 +250,13 @@ $(TOP)/final/yoke_otdr_%.lib: $(TOP)/routed.odb $(TOP)/routed.spef $(TOP)/stamps
 top-early: $(EARLY_FROM)
 	$(SIGNOFF) run signoff/yoke_otdr.toml --early $(EARLY_FROM)
 
-# The UPF check holds the placed top to the power intent. Its case puts a buffer between a bank
-# output and its clamp, as an unguarded repair would. The check must fail on it and name the net.
+# The UPF check holds the routed top (UPF_CHECK_DB) to the power intent. Its case puts a buffer
+# between a bank output and its clamp, as an unguarded repair would. The check must fail on it and
+# name the net.
 TOP_UPF_ENV := UPF_FILE=$(TOP_UPF) CLAMP_PATTERN="*u_clamp.g_bit*"
 
-check-upf: $(TOP)/placed.odb $(TOP_UPF)
+UPF_CHECK_DB ?= $(TOP)/routed.odb
+check-upf: $(UPF_CHECK_DB) $(TOP_UPF)
 	mkdir -p $(TOP)/reports $(TOP_TEST)
 	$(TOP_UPF_ENV) CHECK_DB=$< $(OPENROAD_RUN) scripts/check_upf.tcl 2>&1 | tee $(TOP)/reports/upf_check.txt
 	INPUT_DB=$< OUTPUT_DB=$(TOP_TEST)/unclamped.odb $(OPENROAD_RUN) tests/cases/upf_unclamped.tcl

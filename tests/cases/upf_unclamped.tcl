@@ -7,15 +7,17 @@ set bank [$block findInst u_bank2]
 set net [[$bank findITerm {res_data[5]}] getNet]
 set clamp ""
 foreach iterm [$net getITerms] {
-  if {[$iterm getInst] ne $bank} {
+  if {[string match *u_clamp* [[$iterm getInst] getName]]} {
     set clamp $iterm
   }
 }
 if {$clamp eq ""} {
-  error "u_bank2/res_data\[5\] drives nothing"
+  error "u_bank2/res_data\[5\] reaches no clamp"
 }
 
+# The flow holds bank output nets and clamps as dont_touch.
 $net setDoNotTouch 0
+[$clamp getInst] setDoNotTouch 0
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] case_unclamped_buffer]
 set location [[$clamp getInst] getLocation]
 $buffer setLocation [lindex $location 0] [lindex $location 1]
