@@ -725,8 +725,10 @@ synchronizer.
 
 Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` high. In ``test_mode``:
 
-- every clock gate passes the clock, in shift and in capture. The test enable of each gate, the ones that synthesis
-  infers included, is tied to ``test_mode``,
+- every clock gate that the RTL instantiates passes the clock, in shift and in capture, through its test enable on
+  ``test_mode``. The gates that synthesis infers take ``scan_en`` on their test enable instead, so they pass the clock
+  in shift and keep the RTL's register enables in capture and in test-mode transfers. Tied to ``test_mode``, they
+  reloaded the AHB read data on every ``hclk`` edge of the bench's test-mode run on the final netlist,
 - the reset synchronizers are bypassed from the reset ports,
 - ``cor_pwr_req`` is held at 1 and each bank reset comes from ``rst_n``, so shift data never toggles the supply
   request or clears the banks,

@@ -28,7 +28,6 @@ proc port_net {block name} {
 }
 
 set scan_enable [port_net $block $::env(SCAN_ENABLE_PORT)]
-set test_enable [port_net $block $::env(TEST_ENABLE_PORT)]
 
 set swapped 0
 set kept 0
@@ -67,8 +66,9 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATE TEST ENABLES
-# Synthesis tied the test pin of the gates that it inferred low. They join test_mode, like the
-# gates written in the RTL, so every gate in the block passes the clock in shift and capture.
+# Synthesis tied the test pin of the gates that it inferred low. They join scan_en, so they pass
+# the clock in shift and keep the RTL's register enables in capture and in test mode. Joined to
+# test_mode, they loaded every register behind them on every edge of a test-mode transfer.
 set joined 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
@@ -87,7 +87,7 @@ foreach inst [$block getInsts] {
   if {$net ne "NULL"} {
     $pin disconnect
   }
-  $pin connect $test_enable
+  $pin connect $scan_enable
   incr joined
 }
 
@@ -110,6 +110,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "scan swap: $swapped flops swapped, $kept kept out of the chains, $joined clock gates joined to $::env(TEST_ENABLE_PORT)"
+puts "scan swap: $swapped flops swapped, $kept kept out of the chains, $joined clock gates joined to $::env(SCAN_ENABLE_PORT)"
 
 write_stage

@@ -58,7 +58,7 @@ opt -purge
 
 # CLOCK GATES
 # Every group of four or more registers with a common enable gets a gate. SCE is tied low here
-# and joined to test_mode by the scan swap, like the gates that the RTL instantiates.
+# and joined to scan_en by the scan swap.
 clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
 
 # REGISTER NAMES

@@ -59,7 +59,7 @@ TOP_PDN_ENV := TM2_PITCH=50.4 TM2_WIDTH=10 TM1_WIDTH=10 TM1_PITCH=100.8 TM1_OFFS
 # SCAN
 # Six core chains and one fabric chain follow the sixteen bank chains on the scan ports. The
 # clamp enable register and its synchronizer stay off every chain.
-TOP_SCAN_ENV := SCAN_ENABLE_PORT=scan_en TEST_ENABLE_PORT=test_mode \
+TOP_SCAN_ENV := SCAN_ENABLE_PORT=scan_en \
   SCAN_EXCLUDE="u_power_ctrl.clamp_en_reg* u_power_ctrl.clamp_good* u_power_ctrl.u_clamp_good_sync.*" \
   SCAN_FIRST_STAGES="*.meta_q*" SCAN_DOMAINS="clk 6 hclk 1" SCAN_FIRST_TOP_CHAIN=16 SCAN_CHAIN_PORTS=23 \
   SCAN_BAND_WIDTH=60

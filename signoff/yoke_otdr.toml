@@ -121,7 +121,7 @@ load_ff = 15
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the test enables of the clock gates that synthesis inferred are joined to test_mode there"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the test enables of the clock gates that synthesis inferred are joined to scan_en there"
 
 # UNREAD INPUTS
 [[allow]]
