@@ -25,8 +25,8 @@ layout are marked where they have not been run.
        only while that synchronizer shows power-good high.
      - ``+test=power`` checks ``cor_pwr_req`` held high in ``test_mode``. The scan shift simulation
        (``make check-scan``) flushes all 23 chains and fails on any edge of ``cor_pwr_req`` or a bank reset during
-       shift. It passed on a netlist of the placed top, and its case with one bank reset taken past the test-mode
-       select fails.
+       shift. It passes on the final netlists of the routed top and the bank, and its case with one bank reset taken
+       past the test-mode select fails.
    * - ``hresetn`` one cycle after the bridge raised its request cleared the held address and data. The core side then
        completed the request and wrote 0 to offset 0.
      - high
@@ -45,7 +45,7 @@ layout are marked where they have not been run.
      - ``+test=power_lost`` loses power-good mid-pass and mid-drain on the RTL. The netlist power simulation
        (``make check-power-sim``, synthesized top, banks from RTL) loses power-good after 48 of 96 drain writes
        with every bank output forced unknown: no ``VDD_AON`` flop goes unknown and the 1,997 bins not yet drained
-       are unchanged. Not yet run on the final netlist.
+       are unchanged. It passes on the final top netlist as well.
    * - In ``func_off``, holding the bank clock gates off by case analysis leaves the bank clock pins unclocked, and
        the setup check reports over 200 unconstrained endpoints. Scan ports had delays only in shift mode.
      - medium
@@ -66,8 +66,8 @@ layout are marked where they have not been run.
      - ``bc_first`` restarts the accumulator. ``bc_last`` loads accumulator + term into the result register at each
        pass's last phase, and a drain follows each ``bc_last``.
      - ``+test=workload`` compares every bin, bins 0, 127, 128, 1919, 1920 and 2047 among them, with the reference
-       model at the LANES of the build. The netlist power simulation compares every bin of the first trace after power-up (synthesized top, banks
-       from RTL) and all 2,048 match.
+       model at the LANES of the build. The netlist power simulation compares every bin of the first trace after
+       power-up (synthesized and final top, banks from RTL) and all 2,048 match.
    * - A bank of 1,100 x 520 um holding 14,000 cells (about 3,455 scan flops) reaches 68 to 72% after clock tree and
        repair, not 58%. A bank large enough left no room for the macros in a die 2.3 mm wide.
      - high
@@ -84,7 +84,8 @@ layout are marked where they have not been run.
        input setup paths keep several ns.
      - Top-level timing at the slow and fast corners, with the hold-buffer count in the run record. Before the clock
        tree the placed top shows the expected misses (405 SRAM input endpoints, -0.525 ns). With the tree, each SRAM
-       leads its capture registers by 0.46 to 0.55 ns and repair added 38 hold buffers in all.
+       leads its capture registers by 0.48 to 0.55 ns. The first sign-off run of the routed top still misses hold
+       at 71 endpoints at the slow corner, the worst at an averager SRAM's data input (-0.470 ns); not yet closed.
    * - Averaging alternate A and B periods breaks the cyclic correlation. In a summed A period the early phases hold
        the tail of the previous B period's echo, so with the usual recursive Golay pair a unit echo at lag L (up to
        1,024) reads 4096 - 4L instead of 4096.

@@ -100,10 +100,30 @@ DRC counts come from routing.
      - 0
      - 0 before antenna repair
      - 
+   * - `yoke_otdr_first_signoff`_ (bank rerouted)
+     - corr_bank
+     - routed, GDS, SIGNOFF PASS
+     - +1.061
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 359,752
+   * - `yoke_otdr_first_signoff`_ (sign-off, ``func_on``)
+     - yoke_otdr
+     - routed, GDS, first whole sign-off run (SIGNOFF FAIL)
+     - -6.914
+     - -430.3
+     - -0.613
+     - 0
+     - 0 (DRC passes; 159 antenna nets)
+     - 489,189
+
 .. _first_synthesis: first_synthesis.rst
 .. _corr_bank_widened: corr_bank_widened.rst
 .. _yoke_otdr_clock_tree: yoke_otdr_clock_tree.rst
 .. _yoke_otdr_routing: yoke_otdr_routing.rst
+.. _yoke_otdr_first_signoff: yoke_otdr_first_signoff.rst
 .. _corr_bank_placed: corr_bank_placed.rst
 .. _yoke_otdr_placed: yoke_otdr_placed.rst
 .. _corr_bank_routed: corr_bank_routed.rst

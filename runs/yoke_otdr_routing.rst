@@ -62,3 +62,8 @@ What to try next
   at the far pins or a layer change would mend before detailed routing.
 - Time the sign-off modes at global route, so that the setup figure is not hidden by the flow
   mode's ``test_mode`` paths.
+
+The route was run again to its end on the views of the rebuilt bank, with the route stage split
+after the first detailed route and 0.2 on Metal3; see `yoke_otdr_first_signoff`_.
+
+.. _yoke_otdr_first_signoff: yoke_otdr_first_signoff.rst
