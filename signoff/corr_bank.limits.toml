@@ -21,3 +21,8 @@ top_supply_layer = "TopMetal1"
 # bank share of the 1.6% left at workload power
 [limits]
 ir_drop_pct = 0.6
+
+# outline frozen with the RTL: 1,205.76 x 530 um, 58% placement utilization of the synthesized bank
+[[goal]]
+figure = "die_area_um2"
+max = 639060

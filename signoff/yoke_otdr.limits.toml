@@ -73,3 +73,8 @@ ir_drop_pct = 1.0
 [[goal]]
 figure = "bench_trace_cycles"
 max = 46464
+
+# outline frozen with the RTL: the bank column's height, 2,500 um wide, bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 5524000
