@@ -17,7 +17,9 @@ foreach cell $::env(DONT_USE) {
 }
 
 # SOURCES
-set slang_args [list --top $top --ignore-assertions]
+# The design is read as the sign-off reads RTL (hierarchy kept, then flattened and cleaned), so
+# every register keeps the name under which the RTL proof looks for it.
+set slang_args [list --top $top --keep-hierarchy --ignore-assertions]
 if {[info exists ::env(SYNTH_BLACKBOXES)]} {
   foreach module $::env(SYNTH_BLACKBOXES) {
     lappend slang_args --blackboxed-module $module
@@ -49,12 +51,36 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 setattr -set keep 1 w:* a:keep %i %ci1 t:* %i
 
 # GENERIC SYNTHESIS
-# Adders get Kogge-Stone carry trees, for the one-cycle lane accumulator.
-synth -flatten -noabc -run :fine -extra-map +/choices/kogge-stone.v
-synth -top $top -noabc -run fine:check -extra-map +/choices/kogge-stone.v
+# The steps of Yosys's synth script, with three changes so that every RTL register survives under
+# its own name: no FSM recoding, arrays of registers mapped word by word as written (no memory
+# sharing or widening), and -keepdc, which keeps equal registers apart (a register without an
+# initial value has don't-care bits there). Adders get Kogge-Stone carry trees, for the one-cycle
+# lane accumulator.
+yosys proc
+flatten -noscopeinfo
 chformal -remove
 delete t:\$print
-opt -purge
+opt_expr -keepdc
+opt_clean
+check
+opt -keepdc -nodffe -nosdff
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory_collect
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -keepdc
+hierarchy -check
+check
+opt -purge -keepdc
 
 # CLOCK GATES
 # Every group of four or more registers with a common enable gets a gate. SCE is tied low here
