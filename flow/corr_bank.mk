@@ -145,7 +145,7 @@ $(BANK)/views/corr_bank_%.lib: $(BANK)/placed.odb $(BANK)/stamps/views
 $(BANK)/cts.odb: $(BANK)/placed.odb $(BANK)/stamps/cts
 	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(BANK)/cts.log
 
-$(BANK)/routed.def $(BANK)/routed.spef: $(BANK)/routed.odb
+$(BANK)/routed.def $(BANK)/routed.spef $(BANK)/routed_slow.spef $(BANK)/routed_fast.spef: $(BANK)/routed.odb
 $(BANK)/detailed.odb: $(BANK)/cts.odb $(BANK)/stamps/route
 	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(BANK)/route.log
 $(BANK)/routed.odb: $(BANK)/detailed.odb $(BANK)/stamps/route_finish
@@ -169,8 +169,9 @@ $(BANK)/routed.gds: $(BANK)/routed.def $(BANK)/klayout.lyt
 # FINAL VIEWS
 # One session a corner, as for the placed views. The netlist and the abstract come with the slow one.
 $(BANK)/final/corr_bank.v $(BANK)/final/corr_bank.lef: $(BANK)/final/corr_bank_slow.lib
-$(BANK)/final/corr_bank_%.lib: $(BANK)/routed.odb $(BANK)/routed.spef $(BANK)/stamps/finish
-	$(BANK_ENV) INPUT_DB=$< SPEF_FILE=$(BANK)/routed.spef VIEW_CORNER=$* VIEWS_DIR=$(BANK)/final \
+$(BANK)/final/corr_bank_%.lib: $(BANK)/routed.odb $(BANK)/routed.spef $(BANK)/routed_slow.spef $(BANK)/routed_fast.spef \
+  $(BANK)/stamps/finish
+	$(BANK_ENV) INPUT_DB=$< SPEF_FILE=$(BANK)/routed$(if $(filter typ,$*),,_$*).spef VIEW_CORNER=$* VIEWS_DIR=$(BANK)/final \
 	  $(OPENROAD_RUN) flow/finish.tcl 2>&1 | tee $(BANK)/final_$*.log
 
 # CHECKS

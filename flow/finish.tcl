@@ -13,7 +13,7 @@ if {$corner eq "slow"} {
 
 # TIMING MODEL
 # One corner a session, as for the placed views, and without port drivers. The routed wires come
-# from the nominal extraction of the route stage at every corner.
+# from the corner's own parasitics: slow with maximum and fast with minimum capacitance.
 set ::env(BLOCK_VIEWS) 1
 set ::clock_tree_built 1
 read_corner_libraries $corner

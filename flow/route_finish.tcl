@@ -41,7 +41,21 @@ write_def $::env(OUTPUT_DEF)
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUTPUT_SPEF)
-read_spef $::env(OUTPUT_SPEF)
+
+# The kit's rules give one nominal set. Sign-off times the slow corner with 12% more capacitance
+# and the fast one with 12% less, at the same resistance, so each corner's copy scales the unit.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set source [open $::env(OUTPUT_SPEF)]
+  set spef [read $source]
+  close $source
+  if {![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $scale PF" spef]} {
+    error "no capacitance unit of 1 PF in $::env(OUTPUT_SPEF)"
+  }
+  set target [open [file rootname $::env(OUTPUT_SPEF)]_$corner.spef w]
+  puts -nonewline $target $spef
+  close $target
+  read_spef -corner $corner [file rootname $::env(OUTPUT_SPEF)]_$corner.spef
+}
 write_summary routed
 
 foreach corner {slow fast} {

@@ -207,7 +207,7 @@ $(TOP)/reports/routed.png: $(TOP)/routed.odb flow/yoke_otdr/picture.py
 $(TOP)/cts.odb: $(TOP)/placed.odb $(TOP)/stamps/cts
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(TOP)/cts.log
 
-$(TOP)/routed.def $(TOP)/routed.spef: $(TOP)/routed.odb
+$(TOP)/routed.def $(TOP)/routed.spef $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef: $(TOP)/routed.odb
 $(TOP)/detailed.odb: $(TOP)/cts.odb $(TOP)/stamps/route
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(TOP)/route.log
 $(TOP)/routed.odb: $(TOP)/detailed.odb $(TOP)/stamps/route_finish
@@ -240,8 +240,9 @@ $(TOP)/routed.gds: $(TOP)/routed.def $(TOP)/klayout.lyt build/corr_bank/routed.g
 # FINAL VIEWS
 # One session a corner, as for the bank.
 $(TOP)/final/yoke_otdr.v $(TOP)/final/yoke_otdr.lef: $(TOP)/final/yoke_otdr_slow.lib
-$(TOP)/final/yoke_otdr_%.lib: $(TOP)/routed.odb $(TOP)/routed.spef $(TOP)/stamps/finish
-	$(TOP_ENV) INPUT_DB=$< SPEF_FILE=$(TOP)/routed.spef VIEW_CORNER=$* VIEWS_DIR=$(TOP)/final \
+$(TOP)/final/yoke_otdr_%.lib: $(TOP)/routed.odb $(TOP)/routed.spef $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef \
+  $(TOP)/stamps/finish
+	$(TOP_ENV) INPUT_DB=$< SPEF_FILE=$(TOP)/routed$(if $(filter typ,$*),,_$*).spef VIEW_CORNER=$* VIEWS_DIR=$(TOP)/final \
 	  $(OPENROAD_RUN) flow/finish.tcl 2>&1 | tee $(TOP)/final_$*.log
 
 # CHECKS
