@@ -93,8 +93,8 @@ $(BANK)/stamps/route: FORCE
 	$(call stamp,flow/load.tcl flow/route.tcl flow/route_summary.tcl $(BANK_SDC),$(BANK_PLACE_ENV) \
 	  $(BANK_ROUTE_ENV) $(DONT_USE))
 $(BANK)/stamps/route_finish: FORCE
-	$(call stamp,flow/load.tcl flow/route_finish.tcl flow/route_summary.tcl $(BANK_SDC),$(BANK_PLACE_ENV) \
-	  $(BANK_ROUTE_ENV) $(DONT_USE))
+	$(call stamp,flow/load.tcl flow/route_finish.tcl flow/route_summary.tcl flow/route_steps.tcl \
+	  $(BANK_SDC),$(BANK_PLACE_ENV) $(BANK_ROUTE_ENV) $(DONT_USE))
 $(BANK)/stamps/gds: FORCE
 	$(call stamp,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds,$(PLATFORM_DIR))
 $(BANK)/stamps/finish: FORCE

@@ -155,8 +155,8 @@ $(TOP)/stamps/route: FORCE
 	$(call stamp,flow/load.tcl flow/route.tcl flow/route_summary.tcl flow/yoke_otdr/route_prepare.tcl \
 	  $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(DONT_USE))
 $(TOP)/stamps/route_finish: FORCE
-	$(call stamp,flow/load.tcl flow/route_finish.tcl flow/route_summary.tcl $(TOP_SDC),$(TOP_PLACE_ENV) \
-	  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(DONT_USE))
+	$(call stamp,flow/load.tcl flow/route_finish.tcl flow/route_summary.tcl flow/route_steps.tcl \
+	  $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(DONT_USE))
 $(TOP)/stamps/gds: FORCE
 	$(call stamp,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_GDS_FILES),$(PLATFORM_DIR))
 $(TOP)/stamps/finish: FORCE
