@@ -60,16 +60,18 @@ at its edge and every output leaves a register. The shared sizes are in ``otdr_p
      - 3,500
    * - ``otdr_averager``
      - top
-     - Phase and period counters, read-modify-write of {A sum, B sum} per phase, sum stream for the passes
-     - 1,000
+     - Phase and period counters, read-modify-write of {A sum, B sum} per phase, sum stream for the passes, BIST
+       compare and fail flag for each of its macros
+     - 1,900
    * - ``otdr_probe``
      - top
      - Probe chip of the current code at the current phase
      - 100
    * - ``otdr_code_store``
      - top
-     - 256x16 holding both codes, host access, probe reads, continuous chip stream for the passes
-     - 400
+     - 256x16 holding both codes, host access, probe reads, continuous chip stream for the passes, BIST compare and
+       fail flag
+     - 500
    * - ``otdr_corr_seq``
      - top
      - Chain fill, passes, pass markers ``bc_first`` and ``bc_last``, drain requests
@@ -88,8 +90,8 @@ at its edge and every output leaves a register. The shared sizes are in ``otdr_p
      - 800
    * - ``otdr_trace_store``
      - top
-     - Four 512x32, bin b in macro b mod 4 at word b div 4
-     - 300
+     - Four 512x32, bin b in macro b mod 4 at word b div 4, BIST compare and fail flag for each macro
+     - 1,200
    * - ``otdr_ahb_slave``, ``otdr_cdc_bridge``
      - top
      - AHB-Lite slave on ``hclk``, four-phase request and acknowledge into ``clk`` with held data
@@ -104,8 +106,9 @@ at its edge and every output leaves a register. The shared sizes are in ``otdr_p
      - 150
    * - ``otdr_mbist``
      - top
-     - March C- over all nine macros, fail flag per macro
-     - 2,000
+     - March C- sequence for all nine macros, expected bit and flag clear to the owners, result from their nine
+       fail flags
+     - 200
    * - ``corr_bank``
      - corr_bank
      - Port registers, A + B and A - B formed once, group registers for every 8 lanes, LANES lanes on one code chain,
@@ -115,6 +118,9 @@ at its edge and every output leaves a register. The shared sizes are in ``otdr_p
      - corr_bank
      - Code chain stage, term, 36-bit accumulator, result register on the drain chain
      - 420
+
+The rows of ``otdr_averager``, ``otdr_code_store``, ``otdr_trace_store`` and ``otdr_mbist`` give each unit
+synthesized alone with the flow's script, after the BIST compare moved into the three macro owners.
 
 The top's own logic comes to about 13,500 cells before scan and clock-tree cells (estimate), within its budget of
 15,000. LANES is set within 24 to 40 from the first synthesis, to bring the partition nearest 14,000 cells. That
@@ -739,6 +745,29 @@ The block ships plain balanced chains, and compression is left to the chip.
 MBIST runs March C- on all nine macros in parallel through their BIST ports, all 64 bits of the averager words
 included. ``MBIST_START`` starts it, and ``STATUS.MBIST_DONE`` and ``MBIST_RESULT`` give the done flag and a fail flag
 for each macro. A testbench run shows it on the final netlist.
+
+Each word read is compared by the unit that owns the macro (``otdr_averager``, ``otdr_trace_store`` or
+``otdr_code_store``), in the macro's own channel. ``otdr_mbist`` steps through the elements and sends the owners the
+background bit that a read expects, beside the BIST commands, and a clear at each start. In the owner:
+
+- every BIST read raises a compare strobe, which follows the read through the owner's port registers and the macro
+  together with its expected bit, so both meet the word in the capture register at the macro's pin edge,
+- the word is reduced to all ones and all zeros, the expected bit selects one, and the mismatch is registered,
+- a registered mismatch sets the macro's sticky fail flag.
+
+Only the nine flags return to ``otdr_mbist``, which copies them into ``MBIST_RESULT``, and no BIST read data leaves
+its owner. We moved the compare into the owners after the first sign-off run of the routed top. There the 400 bits
+of captured read data ran from the macro channels to one comparator in ``otdr_mbist`` in the host band, round the
+SRAM column on the smallest drivers. They made the worst setup path (-6.914 ns at the slow corner, averager read
+data to the MBIST result), the 704 fF capacitance miss and most of the 761 slew misses.
+
+- The code store has 256 words, so it is enabled, and its reads compared, only in the lower half of each element.
+- The flags clear on ``rst_n`` and at each start. The owners clear them three cycles after the start, while the first
+  element only writes, so ``otdr_mbist`` takes the flags from the second element on and never shows those of the
+  previous run.
+- A read's flag is set five cycles after the read leaves the port registers of ``otdr_mbist``
+  (``BIST_FLAG_LATENCY``), and ``MBIST_DONE`` waits for the flag of the last read. A run therefore takes two cycles
+  more than with the central comparator, about 5,130 core cycles in all.
 
 Sign-off and hand-off
 ---------------------

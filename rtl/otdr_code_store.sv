@@ -33,7 +33,9 @@ module otdr_code_store
   input  logic        bist_read_enable,
   input  logic  [7:0] bist_address,
   input  logic        bist_data,
-  output logic [15:0] bist_read_data
+  input  logic        bist_expected,
+  input  logic        bist_clear,
+  output logic        bist_fail
 );
 
   localparam int READ_STAGES = 3;                // issue to capture register
@@ -202,6 +204,8 @@ module otdr_code_store
   logic       bist_read_enable_q;
   logic [7:0] bist_address_q;
   logic       bist_data_q;
+  logic       bist_expected_q;
+  logic       bist_clear_q;
   logic       bist_read_out_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -210,12 +214,14 @@ module otdr_code_store
       bist_mem_enable_q <= 1'b0;
       bist_write_enable_q <= 1'b0;
       bist_read_enable_q <= 1'b0;
+      bist_clear_q <= 1'b0;
       bist_read_out_q <= 1'b0;
     end else begin
       bist_enable_q <= bist_enable;
       bist_mem_enable_q <= bist_mem_enable;
       bist_write_enable_q <= bist_write_enable;
       bist_read_enable_q <= bist_read_enable;
+      bist_clear_q <= bist_clear;
       bist_read_out_q <= bist_enable_q && bist_mem_enable_q && bist_read_enable_q;
     end
   end
@@ -223,6 +229,7 @@ module otdr_code_store
   always_ff @(posedge clk) begin
     bist_address_q <= bist_address;
     bist_data_q <= bist_data;
+    bist_expected_q <= bist_expected;
   end
 
   // MACRO
@@ -263,7 +270,43 @@ module otdr_code_store
     end
   end
 
-  assign bist_read_data = capture_q;
+  // BIST COMPARE
+  // Only the lower half of each element reaches this macro, and only those reads raise the
+  // strobe. The expected bit follows its read to the cycle in which the word is captured, and its
+  // last stage is kept apart from the other owners' equal copies.
+  logic            bist_read_expected_q;
+  logic            bist_check_q;
+  (* keep *) logic bist_check_expected_q;
+  logic            all_ones;
+  logic            all_zeros;
+  logic            mismatch_q;
+  logic            fail_q;
+
+  assign all_ones = &capture_q;
+  assign all_zeros = !(|capture_q);
+
+  always_ff @(posedge clk) begin
+    bist_read_expected_q <= bist_expected_q;
+    bist_check_expected_q <= bist_read_expected_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_check_q <= 1'b0;
+      mismatch_q <= 1'b0;
+      fail_q <= 1'b0;
+    end else begin
+      bist_check_q <= bist_read_out_q;
+      mismatch_q <= bist_check_q && (bist_check_expected_q ? !all_ones : !all_zeros);
+      if (bist_clear_q) begin
+        fail_q <= 1'b0;
+      end else if (mismatch_q) begin
+        fail_q <= 1'b1;
+      end
+    end
+  end
+
+  assign bist_fail = fail_q;
 
   // READ RETURN
   always_ff @(posedge clk) begin

@@ -1,31 +1,34 @@
 // Memory BIST: March C- on all nine SRAM macros in parallel through their BIST ports.
 module otdr_mbist
-  import otdr_pkg::BIST_READ_LATENCY;
+  import otdr_pkg::BIST_FLAG_LATENCY;
 (
-  input  logic           clk,
-  input  logic           rst_n,
+  input  logic       clk,
+  input  logic       rst_n,
 
   // control
-  input  logic           start,
-  output logic           busy,
-  output logic           done,
-  output logic     [8:0] result,
+  input  logic       start,
+  output logic       busy,
+  output logic       done,
+  output logic [8:0] result,
 
   // BIST ports
-  output logic           bist_enable,
-  output logic           bist_mem_enable,
-  output logic           bist_code_mem_enable,
-  output logic           bist_write_enable,
-  output logic           bist_read_enable,
-  output logic     [8:0] bist_address,
-  output logic           bist_data,
-  input  logic [4*64-1:0] avg_read_data,
-  input  logic    [15:0] code_read_data,
-  input  logic [4*32-1:0] trace_read_data
+  output logic       bist_enable,
+  output logic       bist_mem_enable,
+  output logic       bist_code_mem_enable,
+  output logic       bist_write_enable,
+  output logic       bist_read_enable,
+  output logic [8:0] bist_address,
+  output logic       bist_data,
+  output logic       bist_expected,
+  output logic       bist_clear,
+
+  // fail flags of the macro owners
+  input  logic [3:0] avg_fail,
+  input  logic       code_fail,
+  input  logic [3:0] trace_fail
 );
 
   localparam int MACROS = 9;
-  localparam int CODE_MACRO = 4;
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   // MARCH SEQUENCE
@@ -85,61 +88,46 @@ module otdr_mbist
       bist_code_mem_enable <= 1'b0;
       bist_write_enable <= 1'b0;
       bist_read_enable <= 1'b0;
+      bist_clear <= 1'b0;
     end else begin
       bist_enable <= busy;
       bist_mem_enable <= running_q;
       bist_code_mem_enable <= running_q && !address_q[8];
       bist_write_enable <= running_q && is_write;
       bist_read_enable <= running_q && !is_write;
+      bist_clear <= start;
     end
   end
 
-  // Elements 1 and 3 write ones, the others zeros; reads ignore the data.
+  // Elements 1 and 3 write ones, the others zeros. Reads ignore the data and carry the expected bit.
   always_ff @(posedge clk) begin
     bist_address <= address_q;
     bist_data <= element_q[0];
+    bist_expected <= expected;
   end
 
-  // COMPARE PIPELINE
-  // Each read carries its expected bit and the code store's range to the cycle its word is at
-  // the capture registers.
-  logic [BIST_READ_LATENCY:0] check_q;
-  logic [BIST_READ_LATENCY:0] code_check_q;
-  logic [BIST_READ_LATENCY:0] expected_q;
-  logic [BIST_READ_LATENCY:0] last_q;
+  // END OF RUN
+  // Each owner compares its own words and returns a sticky flag per macro. The flag of the last
+  // read is back BIST_FLAG_LATENCY cycles after the read leaves the port registers, and done waits
+  // for it to reach the result.
+  logic [BIST_FLAG_LATENCY:0] last_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      check_q <= '0;
-      code_check_q <= '0;
       last_q <= '0;
     end else begin
-      check_q <= {check_q[BIST_READ_LATENCY-1:0], running_q && !is_write};
-      code_check_q <= {code_check_q[BIST_READ_LATENCY-1:0], running_q && !is_write && !address_q[8]};
-      last_q <= {last_q[BIST_READ_LATENCY-1:0], running_q && element_end && (element_q == LAST_ELEMENT)};
+      last_q <= {last_q[BIST_FLAG_LATENCY-1:0], running_q && element_end && (element_q == LAST_ELEMENT)};
     end
   end
 
-  always_ff @(posedge clk) begin
-    expected_q <= {expected_q[BIST_READ_LATENCY-1:0], expected};
-  end
+  // RESULT
+  // The owners clear their flags three cycles after the start, while the first element is still
+  // writing, so flags of the previous run are kept out by taking the flags from element 1 on.
+  logic [MACROS-1:0] fail;
+  logic              collect;
 
-  // FAIL FLAGS
-  logic [MACROS-1:0] mismatch;
-  logic [MACROS-1:0] checked;
-  logic              compare_expected;
-
-  assign compare_expected = expected_q[BIST_READ_LATENCY];
-
-  for (genvar m = 0; m < 4; m++) begin : g_quad
-    assign mismatch[m] = (avg_read_data[64*m +: 64] != {64{compare_expected}});
-    assign mismatch[5+m] = (trace_read_data[32*m +: 32] != {32{compare_expected}});
-    assign checked[m] = check_q[BIST_READ_LATENCY];
-    assign checked[5+m] = check_q[BIST_READ_LATENCY];
-  end
-
-  assign mismatch[CODE_MACRO] = (code_read_data != {16{compare_expected}});
-  assign checked[CODE_MACRO] = code_check_q[BIST_READ_LATENCY];
+  assign fail = {trace_fail, code_fail, avg_fail};
+  assign collect = (element_q != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,9 +139,11 @@ module otdr_mbist
       busy <= 1'b1;
       done <= 1'b0;
     end else begin
-      result <= result | (checked & mismatch);
-      done <= last_q[BIST_READ_LATENCY];
-      if (last_q[BIST_READ_LATENCY]) begin
+      if (collect) begin
+        result <= fail;
+      end
+      done <= last_q[BIST_FLAG_LATENCY];
+      if (last_q[BIST_FLAG_LATENCY]) begin
         busy <= 1'b0;
       end
     end

@@ -28,7 +28,7 @@ package otdr_pkg;
   localparam int CANCELLER_LATENCY = 8;                        // sample_valid in to clean_valid out
 
   // DATAPATH LATENCIES
-  localparam int BIST_READ_LATENCY = 3;                        // bist command in to its word on bist_read_data
+  localparam int BIST_FLAG_LATENCY = 5;                        // bist read command in to its fail flag out
   localparam int AVG_STREAM_LATENCY = 4;                       // stream_read in to the averages out
   localparam int CODE_STREAM_LATENCY = 8;                      // code_start in to the first chips out
   localparam int BCAST_LATENCY = 3;                            // broadcast inputs to every bank's ports

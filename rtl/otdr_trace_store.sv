@@ -27,7 +27,9 @@ module otdr_trace_store
   input  logic                 bist_read_enable,
   input  logic           [8:0] bist_address,
   input  logic                 bist_data,
-  output logic      [4*32-1:0] bist_read_data
+  input  logic                 bist_expected,
+  input  logic                 bist_clear,
+  output logic           [3:0] bist_fail
 );
 
   localparam int MACROS = 4;
@@ -60,6 +62,8 @@ module otdr_trace_store
   logic       bist_read_enable_q;
   logic [8:0] bist_address_q;
   logic       bist_data_q;
+  logic       bist_expected_q;
+  logic       bist_clear_q;
   logic       bist_read_out_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,12 +72,14 @@ module otdr_trace_store
       bist_mem_enable_q <= 1'b0;
       bist_write_enable_q <= 1'b0;
       bist_read_enable_q <= 1'b0;
+      bist_clear_q <= 1'b0;
       bist_read_out_q <= 1'b0;
     end else begin
       bist_enable_q <= bist_enable;
       bist_mem_enable_q <= bist_mem_enable;
       bist_write_enable_q <= bist_write_enable;
       bist_read_enable_q <= bist_read_enable;
+      bist_clear_q <= bist_clear;
       bist_read_out_q <= bist_enable_q && bist_mem_enable_q && bist_read_enable_q;
     end
   end
@@ -81,6 +87,28 @@ module otdr_trace_store
   always_ff @(posedge clk) begin
     bist_address_q <= bist_address;
     bist_data_q <= bist_data;
+    bist_expected_q <= bist_expected;
+  end
+
+  // BIST COMPARE STROBE
+  // Every BIST read is checked. The strobe and the expected bit follow the read through the macro
+  // and reach the compare with the word in the capture registers. The last stage is kept apart
+  // from the other owners' equal copies, so the compare starts from registers in its own channel.
+  logic            bist_read_expected_q;
+  (* keep *) logic bist_check_q;
+  (* keep *) logic bist_check_expected_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_check_q <= 1'b0;
+    end else begin
+      bist_check_q <= bist_read_out_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_read_expected_q <= bist_expected_q;
+    bist_check_expected_q <= bist_read_expected_q;
   end
 
   // MACROS
@@ -95,10 +123,14 @@ module otdr_trace_store
   logic     [BIN_WIDTH-1:0] write_data_q [MACROS];
   logic     [BIN_WIDTH-1:0] read_data    [MACROS];
   logic     [BIN_WIDTH-1:0] capture_q    [MACROS];
+  logic        [MACROS-1:0] mismatch_q;
+  logic        [MACROS-1:0] fail_q;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic read_hit;
     logic write_hit;
+    logic all_ones;
+    logic all_zeros;
 
     assign read_hit = acc_read && (acc_read_bin[1:0] == 2'(m));
     assign write_hit = acc_write && (acc_write_all || (acc_write_bin[1:0] == 2'(m)));
@@ -155,8 +187,26 @@ module otdr_trace_store
       end
     end
 
-    assign bist_read_data[32*m +: 32] = capture_q[m];
+    // BIST compare and fail flag
+    assign all_ones = &capture_q[m];
+    assign all_zeros = !(|capture_q[m]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mismatch_q[m] <= 1'b0;
+        fail_q[m] <= 1'b0;
+      end else begin
+        mismatch_q[m] <= bist_check_q && (bist_check_expected_q ? !all_ones : !all_zeros);
+        if (bist_clear_q) begin
+          fail_q[m] <= 1'b0;
+        end else if (mismatch_q[m]) begin
+          fail_q[m] <= 1'b1;
+        end
+      end
+    end
   end
+
+  assign bist_fail = fail_q;
 
   assign host_issue = |host_hit;
 

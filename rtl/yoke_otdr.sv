@@ -267,16 +267,19 @@ module yoke_otdr
   );
 
   // MEMORY BIST
-  logic            bist_enable;
-  logic            bist_mem_enable;
-  logic            bist_code_mem_enable;
-  logic            bist_write_enable;
-  logic            bist_read_enable;
-  logic      [8:0] bist_address;
-  logic            bist_data;
-  logic [4*64-1:0] avg_bist_read_data;
-  logic     [15:0] code_bist_read_data;
-  logic [4*32-1:0] trace_bist_read_data;
+  // Each macro owner compares its own read words, so only a fail flag per macro comes back.
+  logic       bist_enable;
+  logic       bist_mem_enable;
+  logic       bist_code_mem_enable;
+  logic       bist_write_enable;
+  logic       bist_read_enable;
+  logic [8:0] bist_address;
+  logic       bist_data;
+  logic       bist_expected;
+  logic       bist_clear;
+  logic [3:0] avg_bist_fail;
+  logic       code_bist_fail;
+  logic [3:0] trace_bist_fail;
 
   otdr_mbist u_mbist (
     .clk                  (clk),
@@ -292,9 +295,11 @@ module yoke_otdr
     .bist_read_enable     (bist_read_enable),
     .bist_address         (bist_address),
     .bist_data            (bist_data),
-    .avg_read_data        (avg_bist_read_data),
-    .code_read_data       (code_bist_read_data),
-    .trace_read_data      (trace_bist_read_data)
+    .bist_expected        (bist_expected),
+    .bist_clear           (bist_clear),
+    .avg_fail             (avg_bist_fail),
+    .code_fail            (code_bist_fail),
+    .trace_fail           (trace_bist_fail)
   );
 
   // SAMPLES
@@ -373,7 +378,9 @@ module yoke_otdr
     .bist_read_enable  (bist_read_enable),
     .bist_address      (bist_address),
     .bist_data         (bist_data),
-    .bist_read_data    (avg_bist_read_data)
+    .bist_expected     (bist_expected),
+    .bist_clear        (bist_clear),
+    .bist_fail         (avg_bist_fail)
   );
 
   otdr_probe u_probe (
@@ -416,7 +423,9 @@ module yoke_otdr
     .bist_read_enable  (bist_read_enable),
     .bist_address      (bist_address[7:0]),
     .bist_data         (bist_data),
-    .bist_read_data    (code_bist_read_data)
+    .bist_expected     (bist_expected),
+    .bist_clear        (bist_clear),
+    .bist_fail         (code_bist_fail)
   );
 
   // CORRELATION SEQUENCE AND BROADCAST
@@ -619,7 +628,9 @@ module yoke_otdr
     .bist_read_enable  (bist_read_enable),
     .bist_address      (bist_address),
     .bist_data         (bist_data),
-    .bist_read_data    (trace_bist_read_data)
+    .bist_expected     (bist_expected),
+    .bist_clear        (bist_clear),
+    .bist_fail         (trace_bist_fail)
   );
 
 endmodule
