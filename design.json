@@ -70,6 +70,7 @@
       "+test=regs",
       "+test=commands",
       "+test=mbist",
+      "+test=mbist_fault +mbist_fault",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",

@@ -9,12 +9,15 @@ gds = "build/corr_bank/routed.gds"
 # The bank is tested where it stands in the top's bench, which needs the top's SRAMs.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/otdr_sram_fault.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/otdr_sram_fault.sv", "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/otdr_sram_fault.sv", "tb/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
 
 [[mode]]
 name = "func_on"

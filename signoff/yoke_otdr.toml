@@ -31,12 +31,15 @@ sdc = ["constraints/yoke_otdr.sdc"]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/otdr_sram_fault.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/otdr_sram_fault.sv", "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/otdr_sram_fault.sv", "tb/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
 
 [[macro]]
 name = "corr_bank"

@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 BUILD=build/tb
 THREADS=${THREADS:-4}
 PERIOD_NS=8.695
-TESTS=(workload regs commands mbist reset_core reset_fabric reset_both power power_lost accumulate test_mode)
+TESTS=(workload regs commands mbist mbist_fault reset_core reset_fabric reset_both power power_lost accumulate test_mode)
+declare -A EXTRA_ARGS=([mbist_fault]=+mbist_fault)
 if [ $# -gt 0 ]; then
   TESTS=("$@")
 fi
@@ -29,9 +30,10 @@ RTL=(rtl/otdr_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/otdr_pkg.sv ] || RTL+=("$file")
 done
-MACROS=("$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+# The bench's SRAM models, the same that the sign-off configurations name, wrap the kit's core model.
+MACROS=("$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/otdr_sram_fault.sv)
 for macro in RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist; do
-  MACROS+=("$SRAM/$macro.v")
+  MACROS+=("tb/$macro.sv")
 done
 
 # BUILD
@@ -53,7 +55,7 @@ total=0
 for test in "${TESTS[@]}"; do
   log="$BUILD/run.$test.log"
   begin=$(date +%s.%N)
-  "$BUILD/obj/yoke_otdr_tb" +verilator+seed+1 "+test=$test" "+period_ns=$PERIOD_NS" > "$log" 2>&1 || true
+  "$BUILD/obj/yoke_otdr_tb" +verilator+seed+1 "+test=$test" ${EXTRA_ARGS[$test]:-} "+period_ns=$PERIOD_NS" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $begin" | bc)
   total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -v -e '^- ' -e '^FIGURE ' "$log" | grep -v '^\s*$' | tail -n 1)

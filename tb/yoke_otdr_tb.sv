@@ -883,6 +883,38 @@ module yoke_otdr_tb;
     host.check(REG_TRACE + 16'h0ABC, 32'h0, "bin after a clear that followed MBIST");
   endtask
 
+  // With +mbist_fault the SRAM models hold one read data bit of macro k wrong during MBIST run k + 1,
+  // so runs 1 to 9 must each flag exactly their own macro and run 10 none.
+  task automatic test_mbist_fault();
+    logic [31:0] status;
+    logic [31:0] expected;
+    if (!$test$plusargs("mbist_fault")) host.give_up("this test needs +mbist_fault, which plants the faults in the SRAM models");
+    load_case("workload", "workload");
+    power_on_reset();
+    host.write(REG_IRQ_EN, IRQ_MBIST_DONE);
+
+    for (int run = 1; run <= 10; run++) begin
+      expected = run <= 9 ? 32'h1 << (run - 1) : 32'h0;
+      host.write(REG_IRQ_STATUS, 32'h1F);
+      host.expect_accepted(CMD_MBIST_START, $sformatf("MBIST_START of run %0d", run));
+      host.read_status(status);
+      if ((status & (ST_MBIST_BUSY | ST_MBIST_DONE)) != ST_MBIST_BUSY) host.problem($sformatf("run %0d: STATUS %h right after MBIST_START", run, status));
+      host.wait_status(ST_MBIST_BUSY | ST_MBIST_DONE, ST_MBIST_DONE, 200000.0, $sformatf("MBIST run %0d", run));
+      host.read_status(status);
+      if (((status & ST_MBIST_FAIL) != 0) != (expected != 0)) host.problem($sformatf("run %0d: MBIST_FAIL %b (STATUS %h)", run, (status & ST_MBIST_FAIL) != 0, status));
+      host.check(REG_MBIST_RESULT, expected, $sformatf("MBIST_RESULT of run %0d", run));
+      host.check(REG_IRQ_STATUS, IRQ_MBIST_DONE, $sformatf("IRQ_STATUS after run %0d", run), IRQ_MBIST_DONE);
+      host.read(REG_MBIST_RESULT, status);
+      $display("MBIST run %0d finished at %0.1f ns, MBIST_RESULT %03h", run, $realtime, status);
+    end
+
+    // reads outside MBIST are untouched
+    load_codes();
+    for (int w = 0; w < 256; w += 15) host.check(REG_CODE + 16'(4 * w), {16'h0, code_words[w]}, $sformatf("CODE[%0d] after the faulty runs", w));
+    clear_trace();
+    for (int b = 0; b < BINS; b += 257) host.check(REG_TRACE + 16'(4 * b), 32'h0, $sformatf("bin %0d after the faulty runs", b));
+  endtask
+
   // A delay from a rising edge of hclk that ends at least 0.3 ns from any of its edges, so that a transfer put on the
   // bus at that moment is not in a race with the edge.
   function automatic real away_from_hclk_edges(input real delay);
@@ -1486,6 +1518,7 @@ module yoke_otdr_tb;
       "regs": test_regs();
       "commands": test_commands();
       "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
       "reset_core": test_reset_core();
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
