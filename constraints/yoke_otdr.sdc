@@ -104,14 +104,19 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[22]}]
 set_input_delay {*}$core 0.0 [get_ports {rst_n cor_pwr_good}]
 set_input_delay {*}$fabric 0.0 [get_ports hresetn]
 
-# rst_n reaches its synchronizers, the fabric side's view of it and, in test mode, every core
-# flop. The bound keeps the wire within one core cycle.
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n]
+# In the functional modes rst_n reaches its synchronizers and the fabric side's view of it, and
+# the bound keeps that within one core cycle. In shift mode it reaches every core flop and every
+# bank lane directly. The tester moves it 2 ns after a shift edge, as it does the scan inputs, and
+# the reset must be removed everywhere before the next edge, so half the 40 ns shift period is
+# the bound there.
+set reset_bound [expr {$shift ? 20.0 : 8.0}]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 # rst_n is launched by no clock, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 
-# hresetn reaches the fabric reset synchronizer alone in functional use.
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports hresetn]
+# hresetn reaches the fabric reset synchronizer alone in functional use, and every fabric flop
+# in shift mode.
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports hresetn]
 # hresetn is launched by no clock, so it has no hold requirement.
 set_false_path -hold -from [get_ports hresetn]
 

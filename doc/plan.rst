@@ -113,7 +113,7 @@ at its edge and every output leaves a register. The shared sizes are in ``otdr_p
      - corr_bank
      - Port registers, A + B and A - B formed once, group registers for every 8 lanes, LANES lanes on one code chain,
        result chain
-     - 14,000 (planned)
+     - 18,510 (first synthesis, 24 lanes)
    * - ``corr_lane``
      - corr_bank
      - Code chain stage, term, 36-bit accumulator, result register on the drain chain
@@ -122,10 +122,12 @@ at its edge and every output leaves a register. The shared sizes are in ``otdr_p
 The rows of ``otdr_averager``, ``otdr_code_store``, ``otdr_trace_store`` and ``otdr_mbist`` give each unit
 synthesized alone with the flow's script, after the BIST compare moved into the three macro owners.
 
-The top's own logic comes to about 13,500 cells before scan and clock-tree cells (estimate), within its budget of
-15,000. LANES is set within 24 to 40 from the first synthesis, to bring the partition nearest 14,000 cells. That
-synthesis gave about 770 cells a lane, so ``otdr_pkg`` holds 24, the nearest the range allows, and a trace takes
-22 passes.
+The requirements estimate 14,000 cells for the partition and 15,000 for the top's own logic, and the rows above were
+first planned to that. The first synthesis gave about 770 cells a lane, so ``otdr_pkg`` holds 24 lanes, the nearest
+the range of 24 to 40 allows, and a trace takes 22 passes. At 24 lanes the bank has 18,510 cells and the top's own
+logic 20,020, before scan and clock-tree cells. The top is over the estimate mainly because of the canceller, whose
+four 12x8 and four 16x8 multipliers alone take about 13,700 cells. These two figures are the plan's sizes from here
+on. The unit rows other than the bank and the four MBIST-related units remain planning estimates.
 
 The bank clock gates (one ``otdr_clock_gate`` for each bank), the clamps and the last broadcast stage are top cells
 placed in the spine beside the banks.
@@ -400,6 +402,14 @@ its own address and data, and a write already requested may land. The fabric sid
 any request in flight before it raises the next one. No core register changes.
 
 With both resets together every effect above applies, and both sides of the bridge start idle.
+
+In the functional modes each reset reaches only its synchronizers (and ``rst_n`` the fabric side's view of it), with
+a bound of 8 ns from the pin, under one core cycle. In ``scan_shift`` the synchronizers are bypassed, so ``rst_n``
+reaches every core flop and every bank lane, and ``hresetn`` every fabric flop. The tester moves a reset 2 ns after a
+shift edge, as it moves the scan inputs, and the reset must be removed at every flop before the next edge of the
+40 ns shift clock with the flops' recovery time to spare. The bound in that mode is therefore 20 ns, half the shift
+period. The first routed top reached the farthest bank lane 10.34 ns after the pin, which missed the earlier 8 ns
+bound and meets this one.
 
 Each reset must be held low for at least 40 ns, which is four ``hclk`` periods and 4.6 ``clk`` periods. The design
 needs at most one cycle of each clock inside the pulse, and the figure covers every part that a reset must clear.
@@ -744,7 +754,9 @@ The block ships plain balanced chains, and compression is left to the chip.
 
 MBIST runs March C- on all nine macros in parallel through their BIST ports, all 64 bits of the averager words
 included. ``MBIST_START`` starts it, and ``STATUS.MBIST_DONE`` and ``MBIST_RESULT`` give the done flag and a fail flag
-for each macro. A testbench run shows it on the final netlist.
+for each macro. Two testbench runs show it on the final netlist: ``mbist`` on fault-free macros, and
+``mbist_fault``, in which the SRAM simulation models hold one read-data bit of one macro at a time for one BIST run,
+so that ``MBIST_RESULT`` must flag exactly that macro in each of nine runs and none in a tenth.
 
 Each word read is compared by the unit that owns the macro (``otdr_averager``, ``otdr_trace_store`` or
 ``otdr_code_store``), in the macro's own channel. ``otdr_mbist`` steps through the elements and sends the owners the
