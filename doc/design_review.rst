@@ -127,6 +127,53 @@ layout are marked where they have not been run.
        resets to the closed state.
      - ``+test=power`` applies ``rst_n`` with the old power-good kept high and checks that ``cor_pwr_req`` stays low
        until power-good falls.
+   * - A second ``MBIST_START`` is accepted after a passing run and ``STATUS`` is polled at once. Neither document
+       said when ``MBIST_DONE``, ``MBIST_FAIL`` and ``MBIST_RESULT`` clear or what they read during a run, so
+       ``MBIST_DONE`` at 1 with ``MBIST_RESULT`` at 0 could be taken for a pass of the new run. In the RTL
+       ``MBIST_DONE`` cleared one cycle before ``MBIST_RESULT``, and ``MBIST_RESULT`` showed partial flags while busy.
+     - high
+     - One edge, one cycle after the accept, sets ``MBIST_BUSY`` and clears ``MBIST_DONE``, ``MBIST_FAIL`` and
+       ``MBIST_RESULT``, which read 0 until the run ends. Only an accepted start or ``rst_n`` clears
+       ``MBIST_DONE``, and ``IRQ_STATUS.MBIST_DONE`` clears only when 1 is written to it.
+     - mbist / mbist_fault runs (checks added with this fix)
+   * - Only the last read (word 511 of the last element) fails. ``MBIST_DONE`` must not rise before that read's flag
+       is in ``MBIST_RESULT``. The RTL loaded the final result one cycle ahead of ``STATUS.MBIST_DONE``, and in that
+       cycle ``STATUS`` read ``MBIST_BUSY`` and ``MBIST_DONE`` both 0.
+     - medium
+     - The edge after the last read's flag is set loads ``MBIST_RESULT``, sets ``MBIST_DONE`` and
+       ``IRQ_STATUS.MBIST_DONE`` and clears ``MBIST_BUSY``. A stage added on a flag route must be added to
+       ``BIST_FLAG_LATENCY`` too.
+     - mbist / mbist_fault runs (checks added with this fix)
+   * - ``ABORT`` during MBIST was unspecified, and ``AVG_VALID`` and ``TRACE_INVALID`` were said to change only
+       after the run, which leaves open a ``CORR_START`` on overwritten SRAMs if ``ABORT`` stopped the run.
+     - medium
+     - None in the RTL, which already behaved as now specified. ``ABORT`` has no effect on MBIST, which runs to its
+       end, and ``AVG_VALID`` clears and ``TRACE_INVALID`` sets in the edge that accepts ``MBIST_START``.
+     - ``+test=mbist`` checks ``AVG_VALID``, ``TRACE_INVALID`` and the refused ``CORR_START`` after the run. No bench
+       run sends ``ABORT`` during MBIST.
+   * - A refused ``MBIST_START`` during a run, with a fail flag already set, must not clear the owners' flags.
+     - low
+     - None in the RTL, where the flag clear comes only from an accepted start. The interface note states that a
+       refused ``MBIST_START`` leaves the run and its flags as they are.
+     - mbist / mbist_fault runs (checks added with this fix)
+   * - The averager's upper 16 bits were described as never written (bit mask 0) yet tested. BIST writes with that
+       mask would fail good macros.
+     - low
+     - None in the RTL, where BIST writes use the full mask and the compare covers all 64 bits. The plan now says
+       so.
+     - mbist / mbist_fault runs (checks added with this fix)
+   * - ``MBIST_RESULT[3:0]`` was tied to no averager macro.
+     - low
+     - None in the RTL. The interface note gives the macro of every ``MBIST_RESULT`` bit, bit k for the averager
+       macro of phases p mod 4 = k and bit 5 + k for the trace macro of bins b mod 4 = k.
+     - mbist / mbist_fault runs (checks added with this fix)
+   * - After MBIST the code store holds the March background, and the ``MBIST_START`` row did not say that the codes
+       must be reloaded.
+     - low
+     - The interface note states that all nine SRAMs are undefined after a run and that the codes must be reloaded,
+       the trace cleared and the averaging repeated, as after ``rst_n``. No status bit is added, since ``rst_n``
+       has the same rule without one.
+     - ``+test=mbist`` reloads the codes after the run and reads them back.
 
 The same readings also worked through the following and found them sound:
 

@@ -216,7 +216,7 @@ get a zero-wait OKAY.
    * - 0x0028
      - ``MBIST_RESULT``
      - RO
-     - [8:0] fail flag per macro: [3:0] averager 0 to 3, [4] code store, [8:5] trace store 0 to 3
+     - [8:0] fail flag per macro, mapped under `Memory BIST`_
    * - 0x0040 + 4k
      - ``COEF[k]``
      - RW
@@ -260,11 +260,56 @@ A write to ``CMD`` always completes with OKAY. A command that is refused changes
      - Writes 0 to all 2,048 bins, then clears ``TRACE_INVALID``, and ``IRQ_STATUS.CLEAR_DONE`` rises.
    * - ``MBIST_START``
      - nothing busy
-     - Runs March C- on all nine macros at once. Afterwards ``MBIST_DONE`` and ``MBIST_RESULT`` are valid, the SRAM
-       contents are undefined, ``AVG_VALID`` is clear and ``TRACE_INVALID`` is set.
+     - Runs the memory BIST described under `Memory BIST`_.
    * - ``ABORT``
      - always
-     - Stops averaging (``AVG_VALID`` stays clear) or a correlation (``TRACE_INVALID`` sets). No effect when idle.
+     - Stops averaging (``AVG_VALID`` stays clear) or a correlation (``TRACE_INVALID`` sets). No effect when idle
+       or on a memory BIST run, which goes on to its end.
+
+Memory BIST
+-----------
+
+``MBIST_START`` runs March C- on all nine macros at once through their BIST ports. Every bit of every word is
+written and compared, the 16 upper bits of the averager words included, although functional writes never change
+them. Each macro has its own fail flag in ``MBIST_RESULT``, and ``STATUS.MBIST_FAIL`` is the OR of the nine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``MBIST_RESULT``
+     - Macro
+   * - [k], k = 0 to 3
+     - Averager macro k, which holds the sums of phase p with p mod 4 = k at word p div 4
+   * - [4]
+     - Code store
+   * - [5 + k], k = 0 to 3
+     - Trace macro k, which holds bin b with b mod 4 = k at word b div 4
+
+The table below counts core cycles from the one in which the ``CMD`` write is accepted (cycle 0). Every change in
+a row is made by the same clock edge, at the end of the cycle given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - End of cycle
+     - Change
+   * - 0
+     - ``AVG_VALID`` clears and ``TRACE_INVALID`` sets.
+   * - 1
+     - ``MBIST_BUSY`` sets. ``MBIST_DONE``, ``MBIST_FAIL`` and ``MBIST_RESULT`` clear.
+   * - 5,127
+     - ``MBIST_BUSY`` clears. ``MBIST_DONE`` and ``IRQ_STATUS.MBIST_DONE`` set, and ``MBIST_RESULT`` and
+       ``MBIST_FAIL`` take the final flags, those of the last read included.
+
+Both changes at the start come before any later host access can reach the registers. From cycle 2 to cycle 5,127,
+``MBIST_DONE``, ``MBIST_FAIL`` and ``MBIST_RESULT`` read 0, so a run in progress never shows a result, its own or
+the previous run's. ``MBIST_DONE`` is cleared only by an accepted ``MBIST_START`` and by ``rst_n``.
+``IRQ_STATUS.MBIST_DONE`` is cleared only by writing 1 to it (or by ``rst_n``), never by a start.
+
+After the run the contents of all nine SRAMs are undefined. As after ``rst_n``, the host must reload the codes,
+clear the trace and repeat the averaging before a correlation is accepted.
 
 Bank power
 ----------
@@ -302,7 +347,8 @@ Concurrent requests
    * - Coefficient write against the LMS update
      - Refused with ERROR while averaging runs. A coefficient read returns the value at some cycle of the update.
    * - Start while busy
-     - Refused (``ERR.CMD_REFUSED``). The running operation goes on unchanged.
+     - Refused (``ERR.CMD_REFUSED``). The running operation goes on unchanged. A refused ``MBIST_START`` during a
+       memory BIST run leaves the run, its fail flags, ``STATUS`` and ``MBIST_RESULT`` as they are.
    * - Power-down while correlating
      - Deferred until the last bin is written.
    * - Power-good lost mid-pass or mid-drain

@@ -284,8 +284,8 @@ Memories
      - 4
      - 2,048 bins of 32 bits
 
-- The kit has no 512x48, so the averager uses the 512x64. Its upper 16 bits are never written (bit mask 0) and are
-  still tested by MBIST.
+- The kit has no 512x48, so the averager uses the 512x64. Functional writes leave its upper 16 bits alone (bit mask
+  0), and BIST writes use the full mask, so MBIST tests all 64 bits.
 - ``A_DLY`` is tied to 1 on every macro, the setting that the macro datasheets recommend.
 - All nine macros are on ``VDD_AON``, so the sums, codes and trace survive while the banks are off.
 
@@ -760,26 +760,30 @@ so that ``MBIST_RESULT`` must flag exactly that macro in each of nine runs and n
 
 Each word read is compared by the unit that owns the macro (``otdr_averager``, ``otdr_trace_store`` or
 ``otdr_code_store``), in the macro's own channel. ``otdr_mbist`` steps through the elements and sends the owners the
-background bit that a read expects, beside the BIST commands, and a clear at each start. In the owner:
+background bit that a read expects, beside the BIST commands, and a clear at each accepted start. In the owner:
 
 - every BIST read raises a compare strobe, which follows the read through the owner's port registers and the macro
   together with its expected bit, so both meet the word in the capture register at the macro's pin edge,
 - the word is reduced to all ones and all zeros, the expected bit selects one, and the mismatch is registered,
 - a registered mismatch sets the macro's sticky fail flag.
 
-Only the nine flags return to ``otdr_mbist``, which copies them into ``MBIST_RESULT``, and no BIST read data leaves
-its owner. We moved the compare into the owners after the first sign-off run of the routed top. There the 400 bits
-of captured read data ran from the macro channels to one comparator in ``otdr_mbist`` in the host band, round the
-SRAM column on the smallest drivers. They made the worst setup path (-6.914 ns at the slow corner, averager read
+Only the nine flags return to ``otdr_mbist``, which loads them into ``MBIST_RESULT`` at the end of the run, and no
+BIST read data leaves its owner. We moved the compare into the owners after the first sign-off run of the routed
+top. There the 400 bits of captured read data ran from the macro channels to one comparator in ``otdr_mbist`` in
+the host band, round the SRAM column on the smallest drivers. They made the worst setup path (-6.914 ns at the slow corner, averager read
 data to the MBIST result), the 704 fF capacitance miss and most of the 761 slew misses.
 
 - The code store has 256 words, so it is enabled, and its reads compared, only in the lower half of each element.
-- The flags clear on ``rst_n`` and at each start. The owners clear them three cycles after the start, while the first
-  element only writes, so ``otdr_mbist`` takes the flags from the second element on and never shows those of the
-  previous run.
+- The owners' flags clear on ``rst_n`` and three cycles after each accepted start, while the first element only
+  writes. ``MBIST_RESULT`` clears at the start and loads from the flags only at the end, so it never shows a flag of
+  the previous run or a partial result.
 - A read's flag is set five cycles after the read leaves the port registers of ``otdr_mbist``
-  (``BIST_FLAG_LATENCY``), and ``MBIST_DONE`` waits for the flag of the last read. A run therefore takes two cycles
-  more than with the central comparator, about 5,130 core cycles in all.
+  (``BIST_FLAG_LATENCY``). ``otdr_mbist`` marks the cycle in which the last read's flag is set, and the next edge
+  loads ``MBIST_RESULT``, sets ``MBIST_DONE`` and ``IRQ_STATUS.MBIST_DONE`` and clears ``MBIST_BUSY``. A run takes
+  5,128 core cycles from the accepted write to the first cycle in which ``MBIST_DONE`` reads 1, of which 5,120 are
+  March steps.
+- The flag routes have no spare cycle. A register stage added between a macro and its flag must be added to
+  ``BIST_FLAG_LATENCY`` as well, or ``MBIST_DONE`` would rise before the last read's flag is in the result.
 
 Sign-off and hand-off
 ---------------------

@@ -108,8 +108,9 @@ module otdr_mbist
 
   // END OF RUN
   // Each owner compares its own words and returns a sticky flag per macro. The flag of the last
-  // read is back BIST_FLAG_LATENCY cycles after the read leaves the port registers, and done waits
-  // for it to reach the result.
+  // read is set BIST_FLAG_LATENCY cycles after the read leaves the port registers. done marks that
+  // cycle, so the edge after it loads the final result, drops busy and sets the register block's
+  // done bits together.
   logic [BIST_FLAG_LATENCY:0] last_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,32 +121,25 @@ module otdr_mbist
     end
   end
 
+  assign done = last_q[BIST_FLAG_LATENCY];
+
   // RESULT
-  // The owners clear their flags three cycles after the start, while the first element is still
-  // writing, so flags of the previous run are kept out by taking the flags from element 1 on.
+  // The owners clear their flags three cycles after the start. The result loads from them only at
+  // done, so it reads 0 for the whole run and never shows a flag of the previous run.
   logic [MACROS-1:0] fail;
-  logic              collect;
 
   assign fail = {trace_fail, code_fail, avg_fail};
-  assign collect = (element_q != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result <= '0;
       busy <= 1'b0;
-      done <= 1'b0;
     end else if (start) begin
       result <= '0;
       busy <= 1'b1;
-      done <= 1'b0;
-    end else begin
-      if (collect) begin
-        result <= fail;
-      end
-      done <= last_q[BIST_FLAG_LATENCY];
-      if (last_q[BIST_FLAG_LATENCY]) begin
-        busy <= 1'b0;
-      end
+    end else if (done) begin
+      result <= fail;
+      busy <= 1'b0;
     end
   end
 

@@ -181,6 +181,8 @@ module otdr_regs
   end
 
   // MEASUREMENT STATE
+  // MBIST_DONE clears on the registered start, in the edge that sets MBIST_BUSY and clears
+  // MBIST_RESULT, so STATUS never shows a mix of two runs.
   logic mbist_finished_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -199,7 +201,7 @@ module otdr_regs
       end else if (clear_done) begin
         trace_invalid_q <= 1'b0;
       end
-      if (accept_mbist) begin
+      if (mbist_start) begin
         mbist_finished_q <= 1'b0;
       end else if (mbist_done) begin
         mbist_finished_q <= 1'b1;
