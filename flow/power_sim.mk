@@ -26,3 +26,17 @@ check-power-sim-case: $(POWER_SIM_NETLISTS)
 	  echo "the power simulation passed a netlist with an open clamp"; exit 1; fi
 	grep "VDD_AON state went unknown: u_trace_acc\..* (rail off)" $(POWER_SIM)/case/run.log
 	echo "the power simulation caught the open clamp"
+
+# BANK NETLISTS
+# The same run with the four banks as their final netlist, so the clamps and the top's flops see
+# the outputs of the routed bank's own cells when the rail switches. Icarus took 94 minutes for it
+# (about 76 cycles a second while averaging and 10 during the correlation), so it has a time limit
+# of its own and runs in the full sign-off only.
+POWER_SIM_BANK_NETLIST ?= build/corr_bank/final/corr_bank.v
+POWER_SIM_BANK_TIME_LIMIT ?= 14400
+
+.PHONY: check-power-sim-banks
+
+check-power-sim-banks: $(POWER_SIM_TOP) $(POWER_SIM_BANK_NETLIST)
+	TOP_NETLIST=$(POWER_SIM_TOP) BANK_NETLIST=$(POWER_SIM_BANK_NETLIST) POWER_SIM_BUILD=$(POWER_SIM)/banks \
+	  POWER_SIM_TIME_LIMIT=$(POWER_SIM_BANK_TIME_LIMIT) scripts/power_sim.sh
