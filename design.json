@@ -63,7 +63,7 @@
     "data": [
       "tests/cases/*.hex"
     ],
-    "seconds": 22,
+    "seconds": 28,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -135,7 +135,9 @@ layout are marked where they have not been run.
      - One edge, one cycle after the accept, sets ``MBIST_BUSY`` and clears ``MBIST_DONE``, ``MBIST_FAIL`` and
        ``MBIST_RESULT``, which read 0 until the run ends. Only an accepted start or ``rst_n`` clears
        ``MBIST_DONE``, and ``IRQ_STATUS.MBIST_DONE`` clears only when 1 is written to it.
-     - mbist / mbist_fault runs (checks added with this fix)
+     - ``+test=mbist`` and ``+test=mbist_fault`` poll ``STATUS`` and ``MBIST_RESULT`` back to back from the first
+       read that can follow a second start, after passing and after failing runs. A clear 14 cycles late fails them;
+       one up to 10 cycles late is not visible through the bus, which the interface note allows.
    * - Only the last read (word 511 of the last element) fails. ``MBIST_DONE`` must not rise before that read's flag
        is in ``MBIST_RESULT``. The RTL loaded the final result one cycle ahead of ``STATUS.MBIST_DONE``, and in that
        cycle ``STATUS`` read ``MBIST_BUSY`` and ``MBIST_DONE`` both 0.
@@ -143,30 +145,32 @@ layout are marked where they have not been run.
      - The edge after the last read's flag is set loads ``MBIST_RESULT``, sets ``MBIST_DONE`` and
        ``IRQ_STATUS.MBIST_DONE`` and clears ``MBIST_BUSY``. A stage added on a flag route must be added to
        ``BIST_FLAG_LATENCY`` too.
-     - mbist / mbist_fault runs (checks added with this fix)
+     - ``+test=mbist_fault`` run 10 inverts a bit of trace macro 3 on the last BIST read alone and checks the result
+       at the first read without ``MBIST_BUSY``. A ``done`` one cycle early fails it.
    * - ``ABORT`` during MBIST was unspecified, and ``AVG_VALID`` and ``TRACE_INVALID`` were said to change only
        after the run, which leaves open a ``CORR_START`` on overwritten SRAMs if ``ABORT`` stopped the run.
      - medium
      - None in the RTL, which already behaved as now specified. ``ABORT`` has no effect on MBIST, which runs to its
        end, and ``AVG_VALID`` clears and ``TRACE_INVALID`` sets in the edge that accepts ``MBIST_START``.
-     - ``+test=mbist`` checks ``AVG_VALID``, ``TRACE_INVALID`` and the refused ``CORR_START`` after the run. No bench
-       run sends ``ABORT`` during MBIST.
+     - ``+test=mbist`` checks ``AVG_VALID``, ``TRACE_INVALID`` and the refused ``CORR_START`` after the run, and
+       both MBIST runs send ``ABORT`` at 60% of a run and check its length and result.
    * - A refused ``MBIST_START`` during a run, with a fail flag already set, must not clear the owners' flags.
      - low
      - None in the RTL, where the flag clear comes only from an accepted start. The interface note states that a
        refused ``MBIST_START`` leaves the run and its flags as they are.
-     - mbist / mbist_fault runs (checks added with this fix)
+     - ``+test=mbist_fault`` sends a refused start at 93% of each failing run. It bites only for bits stuck at 0,
+       which no later read of the last element can flag again.
    * - The averager's upper 16 bits were described as never written (bit mask 0) yet tested. BIST writes with that
        mask would fail good macros.
      - low
      - None in the RTL, where BIST writes use the full mask and the compare covers all 64 bits. The plan now says
        so.
-     - mbist / mbist_fault runs (checks added with this fix)
+     - ``+test=mbist_fault`` holds bit 53 of averager macro 1 and bit 63 of averager macro 3.
    * - ``MBIST_RESULT[3:0]`` was tied to no averager macro.
      - low
      - None in the RTL. The interface note gives the macro of every ``MBIST_RESULT`` bit, bit k for the averager
        macro of phases p mod 4 = k and bit 5 + k for the trace macro of bins b mod 4 = k.
-     - mbist / mbist_fault runs (checks added with this fix)
+     - ``+test=mbist_fault`` checks that exactly the faulty macro's bit is set in each of nine runs.
    * - After MBIST the code store holds the March background, and the ``MBIST_START`` row did not say that the codes
        must be reloaded.
      - low

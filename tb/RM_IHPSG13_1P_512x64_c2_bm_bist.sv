@@ -48,13 +48,19 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
   // READ DATA FAULT
   otdr_sram_fault #(
-    .WIDTH       (64),
-    .COPIES      (4),
-    .FIRST_INDEX (0)
+    .WIDTH         (64),
+    .ADDRESS_WIDTH (9),
+    .COPIES        (4),
+    .FIRST_INDEX   (0)
   ) u_fault (
-    .bist_enable (A_BIST_EN),
-    .core_data   (core_data),
-    .read_data   (A_DOUT)
+    .bist_clock   (A_BIST_CLK),
+    .bist_enable  (A_BIST_EN),
+    .bist_select  (A_BIST_MEN),
+    .bist_write   (A_BIST_WEN),
+    .bist_read    (A_BIST_REN),
+    .bist_address (A_BIST_ADDR),
+    .core_data    (core_data),
+    .read_data    (A_DOUT)
   );
 
 endmodule

@@ -840,72 +840,215 @@ module yoke_otdr_tb;
     host.check(REG_STATUS, ST_AVG_VALID, "AVG_VALID kept after ABORT of a correlation", ST_AVG_VALID);
   endtask
 
-  task automatic test_mbist();
+  // MEMORY BIST
+  localparam int MBIST_CYCLES = 5127;    // from the accepting edge to the edge that sets MBIST_DONE
+
+  int  mbist_runs = 0;
+  int  mbist_phases = 0;                 // fabric cycles in one STATUS read, taken in the first run
+  real mbist_normal_ns = 0.0;            // start to irq in the first run without ABORT
+
+  function automatic void judge_result(input string what, input logic [31:0] result, input logic [8:0] flags);
+    if (result != 32'h0 && result != 32'(flags)) begin
+      host.problem($sformatf("%s: MBIST_RESULT read %03h, neither 0 nor the final %03h", what, result, flags));
+    end
+  endfunction
+
+  // One run, polled back to back from the start to its end. The first read is the address phase pipelined
+  // behind the CMD write, the earliest that a master can make. An MBIST_RESULT read is judged by the STATUS
+  // read after it: if that one still shows MBIST_BUSY, the result was read during the run and must be 0.
+  // Near the end only STATUS is polled, from a start that moves by a fabric cycle from run to run over the
+  // length of one read, so that successive runs sample different core cycles around the edge that ends it.
+  task automatic run_mbist(input string what, input logic [8:0] flags, input bit status_first,
+                           input bit refuse, input bit abort, input bit other_requests = 1'b0);
+    logic [31:0] status_before;
+    logic [31:0] irq_expected;
+    logic [31:0] busy_status;
+    logic [31:0] done_status;
     logic [31:0] status;
-    real         started;
+    logic [31:0] result;
+    logic [31:0] data;
+    logic [31:0] unused;
+    int          write_outcome;
+    int          read_outcome;
+    real         start_ns;
+    real         target_ns;
+    real         read_ns;
+    real         length_ns;
+    string       notes;
+    int          polls;
+    bit          result_due;
+    bit          mid_run_done;
+    bit          aborted;
+    bit          refused;
+    bit          near_end;
+    bit          aligned;
+
+    mbist_runs++;
+    host.write(REG_ERR, 32'h7);
+    host.read_status(status_before);
+    host.read(REG_IRQ_STATUS, irq_expected);
+    busy_status = (status_before & ST_BANKS_READY) | ST_TRACE_INVALID | ST_MBIST_BUSY;
+    done_status = (status_before & ST_BANKS_READY) | ST_TRACE_INVALID | ST_MBIST_DONE | (flags != 9'h0 ? ST_MBIST_FAIL : 32'h0);
+
+    // start and first read
+    host.pipelined(1'b1, REG_CMD, CMD_MBIST_START, 1'b0, status_first ? REG_STATUS : REG_MBIST_RESULT, 32'h0,
+                   unused, write_outcome, data, read_outcome);
+    start_ns = host.address_phase_ns;
+    if (write_outcome != OKAY || read_outcome != OKAY) host.problem($sformatf("%s: MBIST_START and the read behind it answered %0d and %0d", what, write_outcome, read_outcome));
+    result_due = 1'b0;
+    if (status_first) begin
+      status = data;
+    end else begin
+      result = data;
+      result_due = 1'b1;
+      judge_result({what, ", first read after the start"}, result, flags);
+      host.read_status(status);
+    end
+
+    // polls during the run
+    polls = 0;
+    read_ns = 0.0;
+    mid_run_done = 1'b0;
+    aborted = 1'b0;
+    refused = 1'b0;
+    near_end = 1'b0;
+    aligned = 1'b0;
+    while ((status & ST_MBIST_BUSY) != 0) begin
+      polls++;
+      if ((status & ~ST_PWR_GOOD) != busy_status) begin
+        host.problem($sformatf("%s: STATUS %h in poll %0d with MBIST_BUSY, expected %h", what, status, polls, busy_status));
+      end
+      if (result_due && result != 32'h0) begin
+        host.problem($sformatf("%s: MBIST_RESULT read %03h before a STATUS read with MBIST_BUSY", what, result));
+      end
+      result_due = 1'b0;
+      if ($realtime - start_ns > 2.0 * MBIST_CYCLES * clk_period) host.give_up($sformatf("%s: MBIST_BUSY still set after %0d core cycles", what, 2 * MBIST_CYCLES));
+
+      // requests during the run
+      if (!mid_run_done && $realtime - start_ns > 0.5 * MBIST_CYCLES * clk_period) begin
+        mid_run_done = 1'b1;
+        if (other_requests) begin
+          host.expect_refused(CMD_AVG_START, {what, ": AVG_START during MBIST"});
+          host.expect_refused(CMD_TRACE_CLEAR, {what, ": TRACE_CLEAR during MBIST"});
+          host.expect_refused(CMD_CORR_START, {what, ": CORR_START during MBIST"});
+          host.expect_error(1'b0, REG_CODE, {what, ": code read during MBIST"});
+          host.expect_error(1'b1, REG_CODE, {what, ": code write during MBIST"});
+          host.expect_error(1'b0, REG_TRACE + 16'h0400, {what, ": trace read during MBIST"});
+        end
+        // A start never clears IRQ_STATUS.MBIST_DONE. It is cleared here so that irq times this run.
+        if ((irq_expected & IRQ_MBIST_DONE) != 0) begin
+          host.check(REG_IRQ_STATUS, irq_expected, {what, ": IRQ_STATUS.MBIST_DONE of the previous run during this one"});
+          host.write(REG_IRQ_STATUS, IRQ_MBIST_DONE);
+          irq_expected = irq_expected & ~IRQ_MBIST_DONE;
+        end
+      end
+      if (abort && !aborted && $realtime - start_ns > 0.6 * MBIST_CYCLES * clk_period) begin
+        aborted = 1'b1;
+        host.command(CMD_ABORT);
+        host.check(REG_ERR, 32'h0, {what, ": ERR after ABORT during MBIST"});
+      end
+
+      // The refused start comes in the last element, which reads only 0. A bit stuck at 0 was last seen by
+      // the r1 reads of the element before, so its flag is set by then and no later read can set it again.
+      if (refuse && !refused && $realtime - start_ns > 0.93 * MBIST_CYCLES * clk_period) begin
+        refused = 1'b1;
+        host.command(CMD_MBIST_START);
+        host.check(REG_ERR, ERR_CMD_REFUSED, {what, ": ERR after a refused MBIST_START"});
+        host.check(REG_IRQ_STATUS, irq_expected | IRQ_ERROR, {what, ": IRQ_STATUS after a refused MBIST_START"});
+        host.write(REG_ERR, ERR_CMD_REFUSED);
+      end
+
+      // end of the run
+      if (!near_end && $realtime - start_ns > (MBIST_CYCLES - 150) * clk_period) begin
+        near_end = 1'b1;
+        if (mbist_phases == 0) mbist_phases = int'($ceil(read_ns / hclk_period));
+        target_ns = start_ns + (MBIST_CYCLES - 100) * clk_period + ((mbist_runs - 1) % mbist_phases) * hclk_period;
+      end
+      if (near_end && !aligned && $realtime + read_ns >= target_ns) begin
+        aligned = 1'b1;
+        if (target_ns > $realtime) #(target_ns - $realtime);
+      end
+      if (!near_end) begin
+        host.read(REG_MBIST_RESULT, result);
+        result_due = 1'b1;
+        judge_result(what, result, flags);
+      end
+      read_ns = $realtime;
+      host.read_status(status);
+      read_ns = $realtime - read_ns;
+    end
+
+    // first poll after MBIST_BUSY fell
+    if ((status & ~ST_PWR_GOOD) != done_status) begin
+      host.problem($sformatf("%s: STATUS %h in the first poll without MBIST_BUSY, expected %h", what, status, done_status));
+    end
+    host.check(REG_MBIST_RESULT, 32'(flags), {what, ": MBIST_RESULT right after the poll that saw MBIST_DONE"});
+    host.check(REG_ERR, 32'h0, {what, ": ERR after the run"});
+    host.check(REG_IRQ_STATUS, IRQ_MBIST_DONE, {what, ": IRQ_STATUS.MBIST_DONE after the run"}, IRQ_MBIST_DONE);
+
+    // length
+    repeat (4) @(negedge hclk);
+    if (irq !== 1'b1 || irq_rise_ns < start_ns + 0.5 * MBIST_CYCLES * clk_period) host.give_up($sformatf("%s: no irq at the end of the run", what));
+    length_ns = irq_rise_ns - start_ns;
+    // The write reaches the core some fabric cycles after its address phase, and irq follows within four.
+    if (length_ns < MBIST_CYCLES * clk_period || length_ns > (MBIST_CYCLES + 16) * clk_period) begin
+      host.problem($sformatf("%s: irq %0.1f ns after the start, %0.1f core cycles", what, length_ns, length_ns / clk_period));
+    end
+    if (mbist_normal_ns == 0.0 && !abort) mbist_normal_ns = length_ns;
+    if (mbist_normal_ns != 0.0 && (length_ns - mbist_normal_ns > 2.0 * (clk_period + hclk_period) || mbist_normal_ns - length_ns > 2.0 * (clk_period + hclk_period))) begin
+      host.problem($sformatf("%s: irq %0.1f ns after the start, a run without ABORT took %0.1f ns", what, length_ns, mbist_normal_ns));
+    end
+    notes = "";
+    if (refuse) notes = {notes, ", start refused late in the run"};
+    if (abort) notes = {notes, ", ABORT mid-run"};
+    $display("%s: %0d polls with MBIST_BUSY, end polled from phase %0d of %0d, %0.1f ns to irq, MBIST_RESULT %03h%s",
+             what, polls, (mbist_runs - 1) % mbist_phases, mbist_phases, length_ns, flags, notes);
+  endtask
+
+  task automatic test_mbist();
     load_case("workload", "workload");
     power_on_reset();
     load_codes();
+    load_setup(1'b0);
+    average_case();
+    power_up();
     clear_trace();
     host.write(REG_IRQ_EN, IRQ_MBIST_DONE);
     host.write(REG_IRQ_STATUS, 32'h1F);
-    host.command(CMD_MBIST_START);
-    host.command_done_ns = host.completion_ns;
-    host.read_status(status);
-    if ((status & ST_MBIST_BUSY) == 0) host.problem($sformatf("MBIST_BUSY clear right after MBIST_START (STATUS %h)", status));
-    host.expect_refused(CMD_MBIST_START, "MBIST_START during MBIST");
-    host.expect_refused(CMD_AVG_START, "AVG_START during MBIST");
-    host.expect_refused(CMD_TRACE_CLEAR, "TRACE_CLEAR during MBIST");
-    host.expect_refused(CMD_CORR_START, "CORR_START during MBIST");
-    host.expect_error(1'b0, REG_CODE, "code read during MBIST");
-    host.expect_error(1'b1, REG_CODE, "code write during MBIST");
-    host.expect_error(1'b0, REG_TRACE + 16'h0400, "trace read during MBIST");
-    started = host.command_done_ns;
-    host.wait_status(ST_MBIST_BUSY | ST_MBIST_DONE, ST_MBIST_DONE, 1000000.0, "MBIST");
-    // March C- makes ten passes over the 512 words of the largest macros.
-    if (host.completion_ns - started < 10.0 * 512.0 * clk_period) begin
-      host.problem($sformatf("MBIST done after %0.0f ns, shorter than ten passes over 512 words", host.completion_ns - started));
-    end
-    host.read_status(status);
-    if ((status & ST_MBIST_FAIL) != 0) host.problem($sformatf("MBIST_FAIL set (STATUS %h)", status));
-    if ((status & (ST_AVG_VALID | ST_TRACE_INVALID)) != ST_TRACE_INVALID) host.problem($sformatf("STATUS %h after MBIST: AVG_VALID must be clear and TRACE_INVALID set", status));
-    host.check(REG_MBIST_RESULT, 32'h0, "MBIST_RESULT: no macro failed");
-    host.check(REG_IRQ_STATUS, IRQ_MBIST_DONE, "IRQ_STATUS after MBIST", IRQ_MBIST_DONE);
-    repeat (4) @(negedge hclk);
-    if (irq !== 1'b1) host.problem("irq low after MBIST_DONE with IRQ_EN.MBIST_DONE set");
-    $display("MBIST finished at %0.1f ns over all nine macros, no fail flag", $realtime);
+    host.check(REG_STATUS, ST_AVG_VALID | ST_BANKS_READY, "STATUS before MBIST", ~ST_PWR_GOOD);
 
-    // the store is usable again afterwards
+    // AVG_VALID and TRACE_INVALID change in the accepting edge
+    run_mbist("first MBIST run", 9'h0, 1'b1, 1'b0, 1'b0);
+
+    // the codes must be reloaded, the trace cleared and the averaging repeated
     host.expect_refused(CMD_CORR_START, "CORR_START after MBIST");
     load_codes();
     for (int w = 0; w < 256; w += 15) host.check(REG_CODE + 16'(4 * w), {16'h0, code_words[w]}, $sformatf("CODE[%0d] after MBIST", w));
     clear_trace();
+    host.check(REG_STATUS, ST_BANKS_READY | ST_MBIST_DONE, "STATUS after MBIST, code reload and clear", ~ST_PWR_GOOD);
+    host.expect_refused(CMD_CORR_START, "CORR_START after MBIST with the codes reloaded and the trace cleared, but no averaging");
     host.check(REG_TRACE + 16'h0ABC, 32'h0, "bin after a clear that followed MBIST");
+
+    // a second run after a passing one
+    run_mbist("second MBIST run", 9'h0, 1'b1, 1'b1, 1'b1, 1'b1);
+    load_codes();
+    for (int w = 7; w < 256; w += 31) host.check(REG_CODE + 16'(4 * w), {16'h0, code_words[w]}, $sformatf("CODE[%0d] after the second MBIST run", w));
   endtask
 
-  // With +mbist_fault the SRAM models hold one read data bit of macro k wrong during MBIST run k + 1,
-  // so runs 1 to 9 must each flag exactly their own macro and run 10 none.
+  // With +mbist_fault the SRAM models hold one read data bit of macro k wrong during MBIST run k + 1, and
+  // in run 10 invert one bit of the last read of word 511 in trace macro 3 alone. Runs 1 to 10 must each
+  // flag exactly their own macro and run 11 none.
   task automatic test_mbist_fault();
-    logic [31:0] status;
-    logic [31:0] expected;
+    logic [8:0] flags;
     if (!$test$plusargs("mbist_fault")) host.give_up("this test needs +mbist_fault, which plants the faults in the SRAM models");
     load_case("workload", "workload");
     power_on_reset();
     host.write(REG_IRQ_EN, IRQ_MBIST_DONE);
 
-    for (int run = 1; run <= 10; run++) begin
-      expected = run <= 9 ? 32'h1 << (run - 1) : 32'h0;
+    for (int run = 1; run <= 11; run++) begin
+      flags = run <= 9 ? 9'h1 << (run - 1) : run == 10 ? 9'h100 : 9'h0;
       host.write(REG_IRQ_STATUS, 32'h1F);
-      host.expect_accepted(CMD_MBIST_START, $sformatf("MBIST_START of run %0d", run));
-      host.read_status(status);
-      if ((status & (ST_MBIST_BUSY | ST_MBIST_DONE)) != ST_MBIST_BUSY) host.problem($sformatf("run %0d: STATUS %h right after MBIST_START", run, status));
-      host.wait_status(ST_MBIST_BUSY | ST_MBIST_DONE, ST_MBIST_DONE, 200000.0, $sformatf("MBIST run %0d", run));
-      host.read_status(status);
-      if (((status & ST_MBIST_FAIL) != 0) != (expected != 0)) host.problem($sformatf("run %0d: MBIST_FAIL %b (STATUS %h)", run, (status & ST_MBIST_FAIL) != 0, status));
-      host.check(REG_MBIST_RESULT, expected, $sformatf("MBIST_RESULT of run %0d", run));
-      host.check(REG_IRQ_STATUS, IRQ_MBIST_DONE, $sformatf("IRQ_STATUS after run %0d", run), IRQ_MBIST_DONE);
-      host.read(REG_MBIST_RESULT, status);
-      $display("MBIST run %0d finished at %0.1f ns, MBIST_RESULT %03h", run, $realtime, status);
+      run_mbist($sformatf("MBIST run %0d", run), flags, run % 2 == 1, run <= 9, run % 3 == 2);
     end
 
     // reads outside MBIST are untouched
