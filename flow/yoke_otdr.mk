@@ -50,18 +50,24 @@ TOP_FLOORPLAN_ENV := DIE_WIDTH=2500 NOTCH_WIDTH=500 NOTCH_HEIGHT=500 BANK_CHANNE
 
 # POWER GRID
 # TopMetal2 carries a VSS strap every 50.4 um and a supply strap between, each 10 um wide (40% of
-# the layer). TopMetal1 straps of 10 um alternate every 50.4 um outside the banks. Over the SRAMs,
+# the layer). TopMetal1 straps of 20 um alternate every 50.4 um outside the banks. Over the SRAMs,
 # Metal5 straps 2 um wide every 20 um cross their Metal4 supply pins.
-TOP_PDN_ENV := TM2_PITCH=50.4 TM2_WIDTH=10 TM1_WIDTH=10 TM1_PITCH=100.8 TM1_OFFSET=12.6 \
+# With straps of 10 um the top row of the die sat 12.3 mV above the VSS pins (1.03%), at the banks
+# as well as right of them, so the drop is in the climb on TopMetal1. Straps every 25.2 um doubled
+# the via stacks down to the Metal1 rails, which took 17% of Metal2 and 14% of Metal4 from global
+# routing, and it did not converge. Wider straps with stacks of at most 8 cuts a row instead give
+# routing 11% more Metal2 and 7% more Metal4 than the straps of 10 um with full stacks.
+TOP_PDN_ENV := TM2_PITCH=50.4 TM2_WIDTH=10 TM1_WIDTH=20 TM1_PITCH=100.8 TM1_OFFSET=12.6 RAIL_VIA_COLUMNS=8 \
   COLLECTOR_LEFT=10 COLLECTOR_WIDTH=20 BOTTOM_STRAP=8 BOTTOM_PIN_WIDTH=10 \
   M5_WIDTH=2 M5_PITCH=20 M5_OFFSET=5
 
 # SCAN
 # Six core chains and one fabric chain follow the sixteen bank chains on the scan ports. The
-# clamp enable register and its synchronizer stay off every chain.
-TOP_SCAN_ENV := SCAN_ENABLE_PORT=scan_en \
+# ports are on the bottom edge, so each chain is an upright stripe walked in bands 60 um wide.
+# The clamp enable register and its synchronizer stay off every chain.
+TOP_SCAN_ENV := SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out SCAN_ENABLE_PORT=scan_en \
   SCAN_EXCLUDE="u_power_ctrl.clamp_en_reg* u_power_ctrl.clamp_good* u_power_ctrl.u_clamp_good_sync.*" \
-  SCAN_FIRST_STAGES="*.meta_q*" SCAN_DOMAINS="clk 6 hclk 1" SCAN_FIRST_TOP_CHAIN=16 SCAN_CHAIN_PORTS=23 \
+  SCAN_FIRST_STAGES="*.meta_q*" SCAN_DOMAINS="clk 6 hclk 1" SCAN_FIRST_CHAIN=16 SCAN_PIN_EDGE=bottom \
   SCAN_BAND_WIDTH=60
 
 # PLACEMENT AND ROUTING LAYERS
@@ -78,12 +84,16 @@ TOP_PLACE_ENV := PLACE_DENSITY=0.60 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=M
 # registers through the bank's own insertion delay. A bank gate's own delay is first taken as
 # 0.4 ns and then measured. On a die 2.5 mm wide, buffers every 100 um gave 3.3 ns of insertion,
 # and every 250 um, with the 16 strength as well, 3.0 ns. The farthest bank's branch runs 2.2 mm
-# from the clock port, so the register tree starts behind four buffers.
-TOP_CTS_ENV := CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=250 CTS_BUFFERS="sg13g2_buf_8 sg13g2_buf_16" \
+# from the clock port, so the register tree starts behind seven buffers. With four, and the
+# register tree shortened by the gate clones below, u_bank3's clk pin led the registers by 0.92 ns
+# of the 1.24 ns that the bank's insertion asks for. An inferred clock gate
+# whose registers spread over more than 150 um (the capture registers along an SRAM's pin edge)
+# is cloned, one gate a run of registers, ahead of the tree.
+TOP_CTS_ENV := GATE_SPAN=150 CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=250 CTS_BUFFERS="sg13g2_buf_8 sg13g2_buf_16" \
   SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 CTS_PREPARE_TCL=flow/yoke_otdr/clock_prepare.tcl \
   CTS_FINISH_TCL=flow/yoke_otdr/clock_branches.tcl SRAM_ADVANCE=0.5 BRANCH_BUFFER=sg13g2_buf_16 \
   BRANCH_DELAY=0.13 WIRE_DELAY=0.1 GATE_DELAY=0.4 BRANCH_TOLERANCE=0.05 REPEATER_SPACING=450 \
-  ROOT_DELAY_STAGES=4
+  ROOT_DELAY_STAGES=7
 
 # ROUTING
 # No vertical signal layer crosses an SRAM, so every wire between the averager channels, and from
@@ -96,31 +106,50 @@ TOP_CTS_ENV := CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=250 CTS_BUFFERS="sg13g2_buf_8
 # keeps all its tracks. On the bank views of this build the left end of that band was again one
 # wire over (27 on 26 horizontal tracks, Metal3 and Metal5) after 50 extra iterations, and still
 # one over with 0.25 on Metal3. With 0.2 it ended with no overflow after 10, at 26% of Metal3.
-# Diodes go beside the bank pins before routing.
 TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0" \
-  ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 ROUTE_PREPARE_TCL=flow/yoke_otdr/route_prepare.tcl
+  ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=30
+
+# REPAIR ON GLOBAL ROUTES
+# Diodes go beside the bank pins first. Every mode is repaired at both corners. A repair buffer
+# may move up to 500 um to a free site, because the channels between facing SRAMs are full and the
+# nearest free rows lie beyond the macros (DPL-0036 with the default search).
+TOP_GRT_ENV := REPAIR_MODES="func_on func_off scan_shift" REPAIR_DISPLACEMENT="500 500"
 
 # ANTENNA ROUNDS, FILL AND EXTRACTION
-# A repair round after the first detailed route sent the router back over the whole die (12,300
-# violations at its first pass) and then stalled for 45 minutes in one tile. The top takes no round
-# until the nets that need one are known, so the antennas left after the first detailed route
-# stand in route_antennas.txt.
-TOP_FINISH_ENV := ANTENNA_ROUNDS=0 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+# The first detailed route left 159 nets over the antenna ratio. One repair round took them to 10 in
+# 22 minutes on 6 threads, so the top takes two.
+TOP_FINISH_ENV := ANTENNA_ROUNDS=2 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO
+# Hold is closed on the routed database, since the tree and the routed wires set it, and sign-off
+# checks it in every mode. With a hold margin of 0.05 ns the first ECO on the routed top ended at
+# +0.002 ns at the fast corner once extracted, so the margin here is 0.08 ns. Setup is repaired by
+# sizing alone and keeps the tree's margin. That run took no antenna round after its own route and
+# left 191 nets over the ratio, so the ECO takes two rounds, as the route does.
+TOP_ECO_ENV := ECO_MODES="func_on func_off scan_shift" SETUP_MARGIN=0.05 HOLD_MARGIN=0.08 ANTENNA_ROUNDS=2
+
+# The ECO's database is the final top. Its DEF, SPEF and GDS share its name, and the GDS, the final
+# views, the picture, the UPF check and sign-off all read them.
+TOP_FINAL_DB := $(TOP)/eco.odb
+TOP_FINAL := $(basename $(TOP_FINAL_DB))
+export TOP_FINAL_DB
 
 TOP_ENV := DESIGN=yoke_otdr SDC_FILE=$(TOP_SDC) REPORTS_DIR=$(TOP)/reports SUPPLY_NETS="VDD_AON VDD_COR VSS" \
   $(TOP_MACRO_ENV) $(TOP_FLOORPLAN_ENV) $(TOP_PDN_ENV) $(TOP_SCAN_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) \
-  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV)
+  $(TOP_ROUTE_ENV) $(TOP_GRT_ENV) $(TOP_FINISH_ENV)
 
 EARLY_FROM ?= $(TOP)/placed.odb
 
-.PHONY: top-synth top-place top-cts top-route top-gds top-final-views top-early check-upf
+.PHONY: top-synth top-place top-cts top-grt top-route top-eco top-gds top-final-views top-early check-upf
 
 top-synth: $(TOP)/synth.v
 top-place: $(TOP)/placed.odb $(TOP)/reports/placed_summary.txt $(TOP)/reports/placed.png
 top-cts: $(TOP)/cts.odb
-top-route: $(TOP)/routed.odb $(TOP)/reports/routed.png
-top-gds: $(TOP)/routed.gds
+top-grt: $(TOP)/grt.odb
+top-route: $(TOP)/routed.odb
+top-eco: $(TOP_FINAL_DB) $(TOP)/reports/routed.png
+top-gds: $(TOP_FINAL).gds
 top-final-views: $(TOP)/final/yoke_otdr.v $(TOP)/final/yoke_otdr.lef $(TOP)/final/yoke_otdr_slow.lib \
   $(TOP)/final/yoke_otdr_typ.lib $(TOP)/final/yoke_otdr_fast.lib
 
@@ -145,18 +174,24 @@ $(TOP)/stamps/pdn: FORCE
 $(TOP)/stamps/gpl: FORCE
 	$(call stamp,flow/load.tcl flow/global_place.tcl flow/yoke_otdr/capture_registers.tcl $(TOP_SDC),$(TOP_PLACE_ENV))
 $(TOP)/stamps/stitch: FORCE
-	$(call stamp,flow/load.tcl flow/yoke_otdr/scan_stitch.tcl,$(TOP_SCAN_ENV))
+	$(call stamp,flow/load.tcl flow/scan_stitch.tcl,$(TOP_SCAN_ENV))
 $(TOP)/stamps/place: FORCE
 	$(call stamp,flow/load.tcl flow/detail_place.tcl $(TOP_SDC),$(TOP_PLACE_ENV))
 $(TOP)/stamps/cts: FORCE
 	$(call stamp,flow/load.tcl flow/cts.tcl flow/yoke_otdr/clock_prepare.tcl flow/yoke_otdr/clock_branches.tcl \
 	  $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(DONT_USE))
+$(TOP)/stamps/grt: FORCE
+	$(call stamp,flow/load.tcl flow/scenes.tcl flow/route_summary.tcl flow/yoke_otdr/global_route.tcl \
+	  flow/yoke_otdr/route_prepare.tcl $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(TOP_GRT_ENV) $(DONT_USE))
 $(TOP)/stamps/route: FORCE
-	$(call stamp,flow/load.tcl flow/route.tcl flow/route_summary.tcl flow/yoke_otdr/route_prepare.tcl \
-	  $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(DONT_USE))
+	$(call stamp,flow/load.tcl flow/route.tcl flow/route_summary.tcl $(TOP_SDC),$(TOP_PLACE_ENV) \
+	  $(TOP_ROUTE_ENV) $(DONT_USE))
 $(TOP)/stamps/route_finish: FORCE
 	$(call stamp,flow/load.tcl flow/route_finish.tcl flow/route_summary.tcl flow/route_steps.tcl \
 	  $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(DONT_USE))
+$(TOP)/stamps/eco: FORCE
+	$(call stamp,flow/load.tcl flow/eco.tcl flow/scenes.tcl flow/route_steps.tcl $(TOP_SDC),$(TOP_PLACE_ENV) \
+	  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(TOP_ECO_ENV) $(DONT_USE))
 $(TOP)/stamps/gds: FORCE
 	$(call stamp,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_GDS_FILES),$(PLATFORM_DIR))
 $(TOP)/stamps/finish: FORCE
@@ -188,7 +223,7 @@ $(TOP)/gpl.odb: $(TOP)/pdn.odb $(TOP)/stamps/gpl
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/global_place.tcl 2>&1 | tee $(TOP)/gpl.log
 
 $(TOP)/stitched.odb: $(TOP)/gpl.odb $(TOP)/stamps/stitch
-	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/yoke_otdr/scan_stitch.tcl 2>&1 | tee $(TOP)/stitch.log
+	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/scan_stitch.tcl 2>&1 | tee $(TOP)/stitch.log
 
 $(TOP)/placed.odb: $(TOP)/stitched.odb $(TOP)/stamps/place
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/placed.def $(OPENROAD_RUN) flow/detail_place.tcl 2>&1 | tee $(TOP)/place.log
@@ -200,19 +235,27 @@ $(TOP)/reports/placed.png: $(TOP)/placed.odb flow/yoke_otdr/picture.py
 	$(TOP_ENV) PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" \
 	  $(KLAYOUT) -zz -r flow/yoke_otdr/picture.py
 
-$(TOP)/reports/routed.png: $(TOP)/routed.odb flow/yoke_otdr/picture.py
-	$(TOP_ENV) PICTURE_DEF=$(TOP)/routed.def PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+$(TOP)/reports/routed.png: $(TOP_FINAL_DB) flow/yoke_otdr/picture.py
+	$(TOP_ENV) PICTURE_DEF=$(TOP_FINAL).def PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" \
 	  $(KLAYOUT) -zz -r flow/yoke_otdr/picture.py
 
 $(TOP)/cts.odb: $(TOP)/placed.odb $(TOP)/stamps/cts
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(TOP)/cts.log
 
 $(TOP)/routed.def $(TOP)/routed.spef $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef: $(TOP)/routed.odb
-$(TOP)/detailed.odb: $(TOP)/cts.odb $(TOP)/stamps/route
+$(TOP)/grt.odb: $(TOP)/cts.odb $(TOP)/stamps/grt
+	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/yoke_otdr/global_route.tcl 2>&1 | tee $(TOP)/grt.log
+$(TOP)/detailed.odb: $(TOP)/grt.odb $(TOP)/stamps/route
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(TOP)/route.log
 $(TOP)/routed.odb: $(TOP)/detailed.odb $(TOP)/stamps/route_finish
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/routed.def OUTPUT_SPEF=$(TOP)/routed.spef \
 	  $(OPENROAD_RUN) flow/route_finish.tcl 2>&1 | tee $(TOP)/route_finish.log
+
+$(TOP)/eco.def $(TOP)/eco.spef $(TOP)/eco_slow.spef $(TOP)/eco_fast.spef: $(TOP)/eco.odb
+$(TOP)/eco.odb: $(TOP)/routed.odb $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef $(TOP)/stamps/eco
+	$(TOP_ENV) $(TOP_ECO_ENV) INPUT_DB=$< SPEF_SLOW=$(TOP)/routed_slow.spef SPEF_FAST=$(TOP)/routed_fast.spef \
+	  OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/eco.def OUTPUT_SPEF=$(TOP)/eco.spef $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(TOP)/eco.log
+	cat $(TOP)/reports/eco_summary.txt
 
 # GDS
 # The kit's cells and SRAMs and the bank's own GDS are merged under the top's DEF, with the
@@ -229,7 +272,7 @@ $(TOP)/klayout.lyt: $(TOP)/stamps/gds
 # before the GDS takes its name.
 GDS_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_.*
 GDS_KNOWN := LEF Cell 'RM_IHPSG13_1P_BITKIT_16x2_[A-Za-z_]+' ignored. Matches GDS_ALLOW_EMPTY|No mapping for purpose 'BLOCKAGE'
-$(TOP)/routed.gds: $(TOP)/routed.def $(TOP)/klayout.lyt build/corr_bank/routed.gds
+$(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP)/klayout.lyt build/corr_bank/routed.gds
 	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(KLAYOUT) -zz -rd design_name=yoke_otdr -rd in_def=$< \
 	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/klayout.lyt \
 	  -rd out_file=$(TOP)/streamed.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/gds.log
@@ -240,9 +283,9 @@ $(TOP)/routed.gds: $(TOP)/routed.def $(TOP)/klayout.lyt build/corr_bank/routed.g
 # FINAL VIEWS
 # One session a corner, as for the bank.
 $(TOP)/final/yoke_otdr.v $(TOP)/final/yoke_otdr.lef: $(TOP)/final/yoke_otdr_slow.lib
-$(TOP)/final/yoke_otdr_%.lib: $(TOP)/routed.odb $(TOP)/routed.spef $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef \
+$(TOP)/final/yoke_otdr_%.lib: $(TOP_FINAL_DB) $(TOP_FINAL).spef $(TOP_FINAL)_slow.spef $(TOP_FINAL)_fast.spef \
   $(TOP)/stamps/finish
-	$(TOP_ENV) INPUT_DB=$< SPEF_FILE=$(TOP)/routed$(if $(filter typ,$*),,_$*).spef VIEW_CORNER=$* VIEWS_DIR=$(TOP)/final \
+	$(TOP_ENV) INPUT_DB=$< SPEF_FILE=$(TOP_FINAL)$(if $(filter typ,$*),,_$*).spef VIEW_CORNER=$* VIEWS_DIR=$(TOP)/final \
 	  $(OPENROAD_RUN) flow/finish.tcl 2>&1 | tee $(TOP)/final_$*.log
 
 # CHECKS
@@ -251,12 +294,12 @@ $(TOP)/final/yoke_otdr_%.lib: $(TOP)/routed.odb $(TOP)/routed.spef $(TOP)/routed
 top-early: $(EARLY_FROM)
 	$(SIGNOFF) run signoff/yoke_otdr.toml --early $(EARLY_FROM)
 
-# The UPF check holds the routed top (UPF_CHECK_DB) to the power intent. Its case puts a buffer
+# The UPF check holds the final top (UPF_CHECK_DB) to the power intent. Its case puts a buffer
 # between a bank output and its clamp, as an unguarded repair would. The check must fail on it and
 # name the net.
 TOP_UPF_ENV := UPF_FILE=$(TOP_UPF) CLAMP_PATTERN="*u_clamp.g_bit*"
 
-UPF_CHECK_DB ?= $(TOP)/routed.odb
+UPF_CHECK_DB ?= $(TOP_FINAL_DB)
 check-upf: $(UPF_CHECK_DB) $(TOP_UPF)
 	mkdir -p $(TOP)/reports $(TOP_TEST)
 	$(TOP_UPF_ENV) CHECK_DB=$< $(OPENROAD_RUN) scripts/check_upf.tcl 2>&1 | tee $(TOP)/reports/upf_check.txt

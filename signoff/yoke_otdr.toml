@@ -5,14 +5,16 @@ design = "design.json"
 patience = 3
 
 # The routed bank's views serve the top. The early checks of the top's netlist in CI read those of
-# the placed bank (-D bank_views=build/corr_bank/views).
+# the placed bank (-D bank_views=build/corr_bank/views). The final top is the ECO stage's database;
+# -D top_db=routed judges the routed database that the ECO starts from.
 [vars]
 bank_views = "build/corr_bank/final"
+top_db = "eco"
 
 [files]
 synth = "build/yoke_otdr/synth.v"
-odb = "build/yoke_otdr/routed.odb"
-gds = "build/yoke_otdr/routed.gds"
+odb = "build/yoke_otdr/$top_db.odb"
+gds = "build/yoke_otdr/$top_db.gds"
 
 # MODES
 # One constraint file serves every mode through SIGNOFF_MODE.

@@ -56,3 +56,78 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clamp inputs held: $clamps"
+
+# GATE CLONES
+# Synthesis gives every enable one clock gate, however far apart its registers are placed. The
+# capture registers along the SRAM pin edges share gates over 660 um, and the tree builder then
+# drove such a group from one buffer (fanout 16, 587 ps of clock slew at typical). Each gate whose
+# registers spread wider than GATE_SPAN um is cloned: its registers are cut into runs along their
+# longer side, and each run gets its own gate at its centre, with the same clock, enable and test
+# enable. The tree builder then builds a tree behind each gate as it does behind compact ones.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set span_limit [expr {$::env(GATE_SPAN) * 1000}]
+set clones 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span_limit} {
+    continue
+  }
+
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index $axis $sinks] {
+    if {[llength $group] && [lindex $sink $axis] - [lindex $group 0 $axis] > $span_limit} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+
+  set index 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$index"]
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      foreach pin {CLK GATE SCE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    incr index
+  }
+}
+puts "clock gate clones: $clones"

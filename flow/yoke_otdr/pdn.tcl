@@ -163,12 +163,14 @@ for {set index 0} {$index < $pins} {incr index} {
 
 # GRID OF THE TOP
 # Metal1 rails under the rows and TopMetal1 straps upright, VDD_AON and VSS in turn, which rise
-# from the bottom pins and meet every TopMetal2 strap.
+# from the bottom pins and meet every TopMetal2 strap. Each rail reaches TopMetal1 through a via
+# stack only a few cuts wide, which carries a rail's few microamperes and leaves the tracks of
+# Metal2 to Metal5 under the rest of the strap free.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -nets {VDD_AON VSS}
 add_pdn_stripe -grid top -layer TopMetal1 -width $::env(TM1_WIDTH) -pitch $::env(TM1_PITCH) \
   -offset $::env(TM1_OFFSET) -nets {VDD_AON VSS}
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns $::env(RAIL_VIA_COLUMNS)
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # SRAMS
