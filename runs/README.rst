@@ -119,7 +119,45 @@ DRC counts come from routing.
      - 0 (DRC passes; 159 antenna nets)
      - 489,189
 
+   * - `yoke_otdr_closure`_ (bank rebuilt, names kept)
+     - corr_bank
+     - routed, GDS, SIGNOFF PASS
+     - +1.130
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 359,904
+   * - `yoke_otdr_closure`_ (``grt`` stage, ``func_on`` before repair)
+     - yoke_otdr
+     - global route
+     - -3.791
+     - -242.8
+     - -0.496
+     - 0
+     - not run
+     - 
+   * - `yoke_otdr_closure`_ (``grt`` stage after repair)
+     - yoke_otdr
+     - global route, repaired
+     - -0.266
+     - -6.7
+     - -0.083
+     - 0
+     - not run
+     - 
+   * - `yoke_otdr_closure`_ (sign-off on the routed database, ``func_on``)
+     - yoke_otdr
+     - routed, two antenna rounds, no ECO
+     - -1.600
+     - -32.1
+     - -0.083
+     - 0
+     - 0 (DRC not run; 1 antenna net)
+     - 534,081
+
 .. _first_synthesis: first_synthesis.rst
+.. _yoke_otdr_closure: yoke_otdr_closure.rst
 .. _corr_bank_widened: corr_bank_widened.rst
 .. _yoke_otdr_clock_tree: yoke_otdr_clock_tree.rst
 .. _yoke_otdr_routing: yoke_otdr_routing.rst

@@ -12,82 +12,89 @@ slave on its own 100 MHz clock. The top level `yoke_otdr` holds nine SRAMs and e
 ![Routed yoke_otdr](runs/yoke_otdr_routed.png)
 
 The design is **not signed off**. `corr_bank` is routed to GDS and its whole `signoff run` gives
-SIGNOFF PASS (27 checks) at an outline of 1,205.76 x 530 um. The top `yoke_otdr` is routed to GDS on
-the bank's views and has had its first whole `signoff run` in every mode, which ended SIGNOFF FAIL:
-23 checks pass (DRC, LVS, routing, grid, equivalence, crossings, power, the bench, coverage and
-mutants among them) and slack, electrical, clocks, antenna, IR, the RTL comparison and the final
-netlist's `test_mode` run fail (runs/yoke_otdr_first_signoff.rst). Every one of those misses now
-stands in `signoff/pending`. A second run with that list, on the same GDS, gave SIGNOFF OPEN (24 passed;
-open: gatesim, rtl, antenna, ir, slack, clocks, electrical).
+SIGNOFF PASS (28 checks) at an outline of 1,205.76 x 530 um (commit 5fdcccb). The top `yoke_otdr` was
+rebuilt from synthesis at commit 35978bc and routed on the bank's views. A sign-off run on its routed
+database, before the ECO stage and without DRC and LVS, passes 13 checks (RTL comparison, equivalence,
+the final netlist's bench, IR, power, routing, the grid, crossings and the constraint checks among
+them) and leaves slack, electrical, clocks and one antenna net open (runs/yoke_otdr_closure.rst).
+The ECO stage, the top's GDS, DRC and LVS of this build and the project's own checks on its final
+netlists have not been run yet.
 
-The final netlist's `test_mode` failure is a defect of the scan swap, which joined the test
-enables of the clock gates that synthesis infers to `test_mode`. The swap now joins them to
-`scan_en` (commit 9391f29). That change has not been run to a layout: `make` rebuilds both
-levels from their scan stage, and the figures below come from the build of commit 7ec73fb.
-
-The RTL is frozen at its content of commit 4007110 (doc/plan.rst, RTL freeze), with the bank outline
-1,205.76 x 530 um and the L-shaped die 2,500 x 2,209.58 um with a 500 x 500 um notch.
+The RTL was frozen at 4007110 and changed since only for reasons from the first sign-off run and its
+review: each SRAM owner compares its own BIST read data (4248d1a), and MBIST's done flag and result
+change on one edge (b34eecd). The bank outline is 1,205.76 x 530 um and the L-shaped die
+2,500 x 2,209.58 um with a 500 x 500 um notch.
 
 ## Targets and results
 
-Figures name their run. Both levels' figures come from their whole sign-off runs on the build of
-commit 7ec73fb (bank rerouted at 577997f).
+Figures name their run. The bank's come from its whole sign-off run at 5fdcccb; the top's from the
+sign-off run on the routed database of 35978bc (build/signoff/top_routed, `-D top_db=routed`),
+unless a row says otherwise.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.695 ns, setup uncertainty 0.26 ns | corr_bank +1.061 ns; yoke_otdr -6.914 ns in `func_on` and `func_off` (367 endpoints, long wires round the SRAM column from an averager channel to the MBIST result), `scan_shift` met | sign-off runs, runs/yoke_otdr_first_signoff.rst |
-| Hold, slow and fast corners | 0.05 ns uncertainty | corr_bank +0.048 ns; yoke_otdr -0.613 ns (fast, 598 endpoints) and -0.470 ns (slow, at averager SRAM inputs) | same |
-| Trace time | at most 46,464 cycles | 45,270 cycles at 24 lanes (22 passes) | bench run `test=workload` in both sign-off runs |
-| Partition utilization | 58% final | 57.4% routed | runs/corr_bank_widened.rst |
+| Core clock, slow corner | 8.695 ns, setup uncertainty 0.26 ns | corr_bank +1.130 ns; yoke_otdr -1.600 ns in `func_on` and `func_off` (117 endpoints, an averager capture register into its 64-bit compare), `scan_shift` met | sign-off runs, runs/yoke_otdr_closure.rst |
+| Hold, slow and fast corners | 0.05 ns uncertainty | corr_bank +0.055 ns; yoke_otdr -0.083 ns (fast, 22 endpoints, scan inputs of the trace accumulator's capture registers) | same |
+| Trace time | at most 46,464 cycles | 45,270 cycles at 24 lanes (22 passes) | bench run `test=workload` |
+| Partition utilization | 58% final | 57.4% routed | bank sign-off run |
 | Channels between partitions | at most 30 um | 29.86 um | runs/yoke_otdr_placed.rst |
-| I/O budgets (3.5 in, 3.9 out, 5.0 AHB) | in the SDC from the mean clock arrival | sdc, constrained and exceptions pass in every mode on the routed top; the port paths' slack is part of the slack miss above | top sign-off run |
-| Unclamped partition outputs | zero | zero in the routed top (`make check-upf`: 160 clamp inputs on 27 enable nets); the check fails on its case | `make check-upf` |
-| Static IR drop | 2% at 1.25 x workload power (0.6% bank, 1.0% top) | see the IR table below: the top's `VSS` misses its 1.0% by 0.028% | sign-off runs |
-| Netlist power simulation with `VDD_COR` off | no `VDD_AON` flop unknown, first trace matches | passes on the final top netlist with the banks from RTL (663 s): no `VDD_AON` flop unknown with the banks off, all 2,048 bins of the first trace match the model, and power-good lost after 48 of 96 drain writes leaves the 1,997 undrained bins unchanged. The bank netlist is too slow in Icarus (about 66 cycles/s) | `make check-power-sim` |
-| Cells | bank 14,000 planned, 28,000 locked; top 15,000 planned, 30,000 locked | bank 18,510; top own logic 20,020 (synthesis) | sign-off runs (size) |
-| Power | workload | 68.47 mW at the typical corner, the four banks at 10.12 mW each included | top sign-off run |
+| I/O budgets (3.5 in, 3.9 out, 5.0 AHB) | in the SDC from the mean clock arrival | sdc, constrained and exceptions pass in every mode; port skew 0.328 ns passes | top sign-off run |
+| Unclamped partition outputs | zero | zero in the routed top of 35978bc (`make check-upf`: 160 clamp inputs on 26 enable nets); the check fails on its case | `make check-upf` |
+| Static IR drop | 2% at 1.25 x workload power (0.6% bank, 1.0% top) | every rail within its share at both levels, see below | sign-off runs |
+| Netlist power simulation with `VDD_COR` off | no `VDD_AON` flop unknown, first trace matches | passes on the final netlists of 7ec73fb: with the banks from RTL (663 s) and with the banks as their final netlist (5,635 s); not yet run on 35978bc | `make check-power-sim`, `make check-power-sim-banks` |
+| Cells | bank 28,000, top 30,000 locked | bank 18,520; top own logic 20,345 (synthesis) | synthesis of 35978bc |
+| Power | workload | 71.32 mW at the typical corner, the four banks at 10.21 mW each included | top sign-off run |
 
-Static IR drop from the sign-off runs, at the workload's power, with each rail fed at its pins:
+Static IR drop at the workload's power, with each rail fed at its pins:
 
 | Rail | corr_bank (limit 0.6%) | yoke_otdr (limit 1.0%) | Sum | Sum at 1.25 x power |
 |---|---|---|---|---|
-| `VDD_COR` | 0.031% | 0.083% | 0.114% | 0.14% |
-| `VSS` | 0.039% | 1.028% | 1.067% | 1.33% |
-| `VDD_AON` | none | 0.424% | 0.424% | 0.53% |
+| `VDD_COR` | 0.030% | 0.084% | 0.114% | 0.14% |
+| `VSS` | 0.038% | 0.594% | 0.632% | 0.79% |
+| `VDD_AON` | none | 0.287% | 0.287% | 0.36% |
 
 Drop scales with current, so the sums at 1.25 times the power are 1.25 times those measured. A
-bank cell sees `VDD_COR` and `VSS`, 1.48% in all at 1.25 times the power; a top cell sees `VDD_AON`
-and `VSS`, 1.82%. Both stay under the specification's 2%, but the top's `VSS` alone is over its
-1.0% at `u_bank3`, the bank farthest from the six `VSS` pins on the bottom edge.
+bank cell sees `VDD_COR` and `VSS`, 0.93% in all at 1.25 times the power; a top cell sees `VDD_AON`
+and `VSS`, 1.15%. The top's `VSS` came down from 1.028% with TopMetal1 straps of 20 um whose via
+stacks to the rails are at most 8 cuts wide.
 
 ## Closed and open
 
-Closed: specification and interface (doc/), bit-exact model (model/), all RTL units (frozen), the
-self-checking bench (eleven runs passing on RTL and on both netlists but one), coverage (top 98.9% of
-lines and 98.6% of branches, bank 100%), mutants (top: 28 of 30 and 17 of 20 in control logic), the
-constraints for `func_on`, `func_off` and `scan_shift`, the UPF, and `corr_bank` to GDS with
-SIGNOFF PASS. On the routed top, DRC, LVS, routing, the grid, equivalence with the synthesized
-netlist, crossings, structure, power and the constraint checks pass.
+Closed: specification and interface (doc/), bit-exact model (model/), the RTL, the self-checking
+bench (twelve runs, all passing on RTL and on both netlists of the top, `mbist_fault` planting a
+stuck read bit in each macro), coverage (98.9% of lines and 98.6% of branches), mutants (27 of 30
+and 18 of 20 in control logic), the constraints for `func_on`, `func_off` and `scan_shift`, the
+UPF, `corr_bank` to GDS with SIGNOFF PASS, and the hand-off scripts and integration notes. On the
+routed top: the RTL comparison, equivalence, the final netlist's bench, IR on every rail, routing,
+the grid, crossings, structure and power.
 
-The project's own checks, each seen to fail on its case in tests/cases/, on the final netlists:
-`check-scan` (all 23 chains flushed, `cor_pwr_req` and the bank resets held), `check-reset-x` (no
-control output unknown after reset), `check-upf` (routed top) and `check-power-sim` pass;
-`check-flat-timing` runs both levels' sign-off netlists and SPEFs and fails, on the top's own
-misses and on `rst_n` into the bank resets in `scan_shift`. `check-floorplan` holds the bank's utilization and channels in CI.
+Open (each with its figure in `signoff/pending` or runs/yoke_otdr_closure.rst):
+- setup in the averager's compare at each macro (-1.600 ns): a register stage of partial results
+  beside each group of capture registers, and hold repair kept off paths without setup margin;
+- the ECO stage on the routed database (hold -0.083 ns, the remaining slew and capacitance pins,
+  one clock buffer at fanout 16, two clock pins at 276 ps of slew), then the top's GDS, DRC and LVS
+  and a whole sign-off run;
+- one antenna net after two rounds (ratio 243 against 200);
+- the project's own checks on the final netlists of this build, and flat timing, which has not run
+  since 7ec73fb;
+- mutant survivors 1, 19, 102 and 110 are argued unobservable (runs/yoke_otdr_first_signoff.rst);
+  survivor 29 is new and has neither a test nor an argument;
+- release 1.0 waits for a sign-off run of the whole design.
 
-Open (each with its figure in `signoff/pending` or in runs/yoke_otdr_first_signoff.rst):
-- the rebuild of both levels with the clock-gate test enables on `scan_en`, and the bench's
-  `test_mode` run on its final netlist;
-- setup and slew on the long wires round the SRAM column, which placement cannot see: a repair on
-  global-route parasitics before detailed routing (a trial inserted 312 buffers and then could not
-  legalize one flop in a full averager channel);
-- hold in `func_on` and `func_off`, clock slew behind the gate trees and one port register at
-  0.53 ns of skew, by an ECO stage on the routed database;
-- antenna rounds at the top (one round took 159 nets to 10 in 22 minutes in a trial);
-- the top's `VSS` drop at the far bank;
-- the RTL comparison, where 287 RTL registers find no partner in the netlist by name;
-- the bank branches aimed at the bank's insertion under sign-off extraction, and the `rst_n` bound
-  in `scan_shift`, which the reference pin's latency shortens (runs/yoke_otdr_clock_tree.rst).
+The project's own checks, each seen to fail on its case in tests/cases/: `check-scan`,
+`check-reset-x`, `check-power-sim` and `check-power-sim-banks` passed on the final netlists of
+7ec73fb, `check-upf` passes on the routed top of 35978bc, and `check-flat-timing` failed on 7ec73fb.
+`check-floorplan` holds the bank's utilization and channels in CI.
+
+## Hand-off views
+
+`make handoff` (run by `make signoff` after both sign-off runs) writes each level's views from its
+final database into build/handoff/corr_bank/ and build/handoff/yoke_otdr/: NAME.gds, NAME.lef (the
+L outline on OVERLAP), NAME.v and NAME.pg.v (with `VDD_AON`, `VDD_COR`, `VSS`),
+NAME_{slow,typ,fast}.lib and .spef, NAME_MODE.sdc (`func_on`, `func_off`, `scan_shift`; the bank
+`func_on` and `scan_shift`) and yoke_otdr.upf. build/handoff/manifest.txt names the commit they were
+written from and a digest of each view. It has not been run on a final database yet. How to read
+the views is in doc/integration.rst.
 
 ## Use
 
@@ -100,9 +107,9 @@ with the flow platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `bash .ci/run` | the test command: `make ci` (function checks with coverage and mutants on both levels, the bank through global placement with its floorplan check and that check's failing case, early constraint checks on both levels) |
 | `make signoff` | both levels from RTL to GDS and views, `signoff run` on the bank and then the top, and the project's own checks with their failing cases (hours) |
 | `make bank-place bank-route bank-gds bank-final-views` | corr_bank through placement, clock tree, routing (about 30 minutes on 8 threads) and GDS, with its final netlist and views |
-| `make top-place top-cts top-route top-gds top-final-views` | yoke_otdr on the routed bank's views, through the same stages |
+| `make top-place top-cts top-grt top-route top-eco top-gds top-final-views` | yoke_otdr on the routed bank's views: placement, clock tree, repair on global routes, routing with antenna rounds, the ECO stage, GDS and views |
 | `make check-floorplan check-upf` | the floorplan and scan check of the bank, the UPF and clamp check of the routed top |
-| `make check-scan check-reset-x check-power-sim check-flat-timing` | scan shift through every chain, four-state reset, netlist power simulation, flat timing across both levels (each has a `-case` target that must fail) |
+| `make check-scan check-reset-x check-power-sim check-power-sim-banks check-flat-timing` | scan shift through every chain, four-state reset, netlist power simulation, flat timing across both levels (each has a `-case` target that must fail) |
 | `tb/run_bench.sh` | the bench's runs in Verilator, outside `signoff` |
 
 The averager SRAMs are `RM_IHPSG13_1P_512x64_c2_bm_bist`, of which 48 bits are used, because the kit
@@ -113,4 +120,5 @@ has no 512x48 macro.
 - doc/plan.rst: the specification, with floorplan, clocking and budgets
 - doc/interface.rst: ports, registers, commands and their outcomes
 - doc/design_review.rst: the review's failing cases and what covers each
+- doc/integration.rst: notes for the chip team that places the block
 - runs/: the run table and a record of each run that decided something
