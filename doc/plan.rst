@@ -764,8 +764,9 @@ background bit that a read expects, beside the BIST commands, and a clear at eac
 
 - every BIST read raises a compare strobe, which follows the read through the owner's port registers and the macro
   together with its expected bit, so both meet the word in the capture register at the macro's pin edge,
-- the word is reduced to all ones and all zeros, the expected bit selects one, and the mismatch is registered,
-- a registered mismatch sets the macro's sticky fail flag.
+- each group of eight capture bits is reduced to all ones and all zeros beside its registers, the expected bit
+  selects one, and the group's mismatch is registered,
+- any of a macro's registered group mismatches sets its sticky fail flag.
 
 Only the nine flags return to ``otdr_mbist``, which loads them into ``MBIST_RESULT`` at the end of the run, and no
 BIST read data leaves its owner. We moved the compare into the owners after the first sign-off run of the routed
@@ -773,6 +774,11 @@ top. There the 400 bits of captured read data ran from the macro channels to one
 the host band, round the SRAM column on the smallest drivers. They made the worst setup path (-6.914 ns at the slow corner, averager read
 data to the MBIST result), the 704 fF capacitance miss and most of the 761 slew misses.
 
+- The averager first reduced its whole 64-bit word in one step. In the routed top of 35978bc that missed setup by
+  1.600 ns at the slow corner (``u_averager.capture_q[2][34]`` to its mismatch register), because the capture
+  registers spread over the SRAM's whole pin edge and one weak flop drove 307 fF towards the reduction. The group
+  registers take the place of the single mismatch register, so the flag is set on the same edge as before. The
+  trace store (32 bits) and the code store (16 bits) keep the single reduction.
 - The code store has 256 words, so it is enabled, and its reads compared, only in the lower half of each element.
 - The owners' flags clear on ``rst_n`` and three cycles after each accepted start, while the first element only
   writes. ``MBIST_RESULT`` clears at the start and loads from the flags only at the end, so it never shows a flag of

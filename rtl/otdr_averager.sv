@@ -219,15 +219,13 @@ module otdr_averager
   logic [MACROS-1:0] write_b_q;
   logic       [63:0] read_data    [MACROS];
   logic       [63:0] capture_q    [MACROS];
-  logic [MACROS-1:0] mismatch_q;
+  logic        [7:0] mismatch_q   [MACROS];
   logic [MACROS-1:0] fail_q;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic stream_hit;
     logic read_hit;
     logic write_hit;
-    logic all_ones;
-    logic all_zeros;
 
     assign stream_hit = stream_read && (stream_phase[1:0] == 2'(m));
     assign read_hit = rmw_read && (ctx_macro_q == 2'(m));
@@ -286,22 +284,34 @@ module otdr_averager
     end
 
     // BIST compare and fail flag
-    // The word is reduced before the expected bit selects, so that bit drives one mux rather
-    // than all 64 bits.
-    assign all_ones = &capture_q[m];
-    assign all_zeros = !(|capture_q[m]);
+    // The capture registers stand along the SRAM's pin edge, 64 bits over its whole width. Each
+    // group of eight is compared in a register of its own beside the group, and the fail flag
+    // takes the eight results, so that no path gathers the whole word. The routed top of
+    // 35978bc missed setup by 1.600 ns on the single 64-bit reduction. The flag is set on the
+    // same edge as before.
+    for (genvar g = 0; g < 8; g++) begin : g_group
+      logic group_ones;
+      logic group_zeros;
+
+      assign group_ones = &capture_q[m][8*g +: 8];
+      assign group_zeros = !(|capture_q[m][8*g +: 8]);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          mismatch_q[m][g] <= 1'b0;
+        end else begin
+          mismatch_q[m][g] <= bist_check_q && (bist_check_expected_q ? !group_ones : !group_zeros);
+        end
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        mismatch_q[m] <= 1'b0;
         fail_q[m] <= 1'b0;
-      end else begin
-        mismatch_q[m] <= bist_check_q && (bist_check_expected_q ? !all_ones : !all_zeros);
-        if (bist_clear_q) begin
-          fail_q[m] <= 1'b0;
-        end else if (mismatch_q[m]) begin
-          fail_q[m] <= 1'b1;
-        end
+      end else if (bist_clear_q) begin
+        fail_q[m] <= 1'b0;
+      end else if (|mismatch_q[m]) begin
+        fail_q[m] <= 1'b1;
       end
     end
   end
