@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/scenes.tcl
 source flow/route_steps.tcl
+source flow/legalize.tcl
 
 # SCENES
 # Each corner reads its own copy of the routed parasitics, scaled as sign-off scales them.
@@ -63,10 +64,7 @@ set slacks_before [worst_slacks]
 remove_fillers
 set block [ord::get_db_block]
 set pins_before [net_pins $block]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set masters_before [cell_masters $block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -123,24 +121,10 @@ set hold_cells [expr {[tcl::mathop::+ 0 {*}[dict values $added]] - $diodes}]
 puts "hold cells added: $hold_cells, resized: $resized"
 
 # LEGALIZATION
-# Cells that kept their master are held, so only new and resized cells move. Hold delay cells
-# crowd the 40 um channels between facing SRAMs, and with the default search (500 sites, 100
-# rows) six of them found no free site. The nearest free rows then lie beyond the macros.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-puts "held cells: [llength $held]"
-detailed_placement -max_displacement {500 500}
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Hold delay cells crowd the 40 um channels between facing SRAMs, and with the default search
+# (500 sites, 100 rows) six of them found no free site. The nearest free rows then lie beyond
+# the macros.
+legalize_changed $block $masters_before {500 500}
 
 # TOUCHED WIRES
 # A net whose pins changed or moved loses its wire and is routed again from its new guide.

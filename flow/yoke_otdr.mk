@@ -88,9 +88,12 @@ TOP_PLACE_ENV := PLACE_DENSITY=0.60 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=M
 # register tree shortened by the gate clones below, u_bank3's clk pin led the registers by 0.92 ns
 # of the 1.24 ns that the bank's insertion asks for. An inferred clock gate
 # whose registers spread over more than 150 um (the capture registers along an SRAM's pin edge)
-# is cloned, one gate a run of registers, ahead of the tree.
-TOP_CTS_ENV := GATE_SPAN=150 CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=250 CTS_BUFFERS="sg13g2_buf_8 sg13g2_buf_16" \
-  SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 CTS_PREPARE_TCL=flow/yoke_otdr/clock_prepare.tcl \
+# is cloned, one gate a run of registers, ahead of the tree. Cutting runs at eight registers as
+# well took the clones from 124 to 289, each with a tree buffer of its own, and filled the SRAM
+# channels, so a clock buffer that drives more than eight sinks is split after the tree instead.
+# Ties within 20 um share one cell, which took 2,233 cells out, most of them from the channels.
+TOP_CTS_ENV := GATE_SPAN=150 TIE_SHARE_DISTANCE=20 CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=250 \
+  CTS_BUFFERS="sg13g2_buf_8 sg13g2_buf_16" SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 CTS_PREPARE_TCL=flow/yoke_otdr/clock_prepare.tcl \
   CTS_FINISH_TCL=flow/yoke_otdr/clock_branches.tcl SRAM_ADVANCE=0.5 BRANCH_BUFFER=sg13g2_buf_16 \
   BRANCH_DELAY=0.13 WIRE_DELAY=0.1 GATE_DELAY=0.4 BRANCH_TOLERANCE=0.05 REPEATER_SPACING=450 \
   ROOT_DELAY_STAGES=7
@@ -112,8 +115,11 @@ TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0" \
 # REPAIR ON GLOBAL ROUTES
 # Diodes go beside the bank pins first. Every mode is repaired at both corners. A repair buffer
 # may move up to 500 um to a free site, because the channels between facing SRAMs are full and the
-# nearest free rows lie beyond the macros (DPL-0036 with the default search).
-TOP_GRT_ENV := REPAIR_MODES="func_on func_off scan_shift" REPAIR_DISPLACEMENT="500 500"
+# nearest free rows lie beyond the macros (DPL-0036 with the default search). Hold buffers go only
+# where setup keeps 0.3 ns on the global routes, half the loss that setup shows there against
+# the extracted wires.
+TOP_GRT_ENV := REPAIR_MODES="func_on func_off scan_shift" REPAIR_DISPLACEMENT="500 500" \
+  HOLD_SETUP_MARGIN=0.3
 
 # ANTENNA ROUNDS, FILL AND EXTRACTION
 # The first detailed route left 159 nets over the antenna ratio. One repair round took them to 10 in
@@ -181,7 +187,7 @@ $(TOP)/stamps/cts: FORCE
 	$(call stamp,flow/load.tcl flow/cts.tcl flow/yoke_otdr/clock_prepare.tcl flow/yoke_otdr/clock_branches.tcl \
 	  $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(DONT_USE))
 $(TOP)/stamps/grt: FORCE
-	$(call stamp,flow/load.tcl flow/scenes.tcl flow/route_summary.tcl flow/yoke_otdr/global_route.tcl \
+	$(call stamp,flow/load.tcl flow/scenes.tcl flow/route_summary.tcl flow/legalize.tcl flow/yoke_otdr/global_route.tcl \
 	  flow/yoke_otdr/route_prepare.tcl $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(TOP_GRT_ENV) $(DONT_USE))
 $(TOP)/stamps/route: FORCE
 	$(call stamp,flow/load.tcl flow/route.tcl flow/route_summary.tcl $(TOP_SDC),$(TOP_PLACE_ENV) \
@@ -190,7 +196,7 @@ $(TOP)/stamps/route_finish: FORCE
 	$(call stamp,flow/load.tcl flow/route_finish.tcl flow/route_summary.tcl flow/route_steps.tcl \
 	  $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(DONT_USE))
 $(TOP)/stamps/eco: FORCE
-	$(call stamp,flow/load.tcl flow/eco.tcl flow/scenes.tcl flow/route_steps.tcl $(TOP_SDC),$(TOP_PLACE_ENV) \
+	$(call stamp,flow/load.tcl flow/eco.tcl flow/scenes.tcl flow/route_steps.tcl flow/legalize.tcl $(TOP_SDC),$(TOP_PLACE_ENV) \
 	  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(TOP_ECO_ENV) $(DONT_USE))
 $(TOP)/stamps/gds: FORCE
 	$(call stamp,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_GDS_FILES),$(PLATFORM_DIR))

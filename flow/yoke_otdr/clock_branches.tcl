@@ -263,6 +263,61 @@ dict for {name branch} $branches {
   }
 }
 
+# BIST clock pins
+foreach macro $::bist_clock_macros {
+  set inst [$block findInst $macro]
+  [$inst findITerm A_BIST_CLK] connect [[$inst findITerm A_CLK] getNet]
+}
+
+# LEAF FANOUT
+# The tree builder left one gated group of 16 registers, all within 150 um, on a single buffer.
+# A clock buffer with more than CTS_CLUSTER_SIZE sinks gets twins of the same master beside
+# its later sinks, fed from its own input net.
+set limit $::env(CTS_CLUSTER_SIZE)
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  if {[llength $sinks] <= $limit} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set input_net [[$buffer findITerm A] getNet]
+  set sinks [lsort -integer -index 1 $sinks]
+  set count [llength $sinks]
+  set parts [expr {($count + $limit - 1) / $limit}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set group [lrange $sinks [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    set twin [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split_$part"]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect $input_net
+    set twin_net [odb::dbNet_create $block "[$net getName]_split_$part"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm X] connect $twin_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    incr split
+  }
+}
+puts "clock buffers added at fanout over $limit: $split"
+
 # Report
 estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/cts_early_branches.txt w]

@@ -5,10 +5,19 @@
 # built. A bank's gate is the driver of its clk pin.
 set block [ord::get_db_block]
 set ::early_sinks {}
+set ::bist_clock_macros {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match RM_IHPSG13_* $master]} {
     set iterm [$inst findITerm A_CLK]
+
+    # The BIST clock pin stands beside A_CLK and follows it onto its branch. Left on the tree, it
+    # shared a cluster with another macro's pin 500 um away (0.62 ns of slew against 0.38 ns).
+    set bist [$inst findITerm A_BIST_CLK]
+    if {[$bist getNet] eq [$iterm getNet]} {
+      $bist disconnect
+      lappend ::bist_clock_macros [$inst getName]
+    }
   } elseif {$master eq "corr_bank"} {
     set driver [[[$inst findITerm clk] getNet] getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
@@ -131,3 +140,47 @@ foreach gate [$block getInsts] {
   }
 }
 puts "clock gate clones: $clones"
+
+# TIES
+# The flow gives every tied pin a cell of its own, and the channels between facing SRAMs held
+# 394 ties in the trace store's channel alone (2,758 um2 of 32,487). Ties of one kind within a
+# TIE_SHARE_DISTANCE square share one cell, up to the kit's fanout limit of 8.
+set tie_share [expr {round($::env(TIE_SHARE_DISTANCE) * 1000)}]
+set removed 0
+foreach master_name [list [lindex $::env(TIE_HI) 0] [lindex $::env(TIE_LO) 0]] {
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name || [$inst isDoNotTouch]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend buckets "[expr {$x / $tie_share}] [expr {$y / $tie_share}]" $inst
+  }
+  dict for {bucket ties} $buckets {
+    set keeper {}
+    set count 0
+    foreach tie $ties {
+      set output [lindex [lmap iterm [$tie getITerms] {
+        expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads [lmap iterm [$net getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
+      if {$keeper eq "" || $count + [llength $loads] > 8} {
+        set keeper $net
+        set count [llength $loads]
+        continue
+      }
+      foreach load $loads {
+        $load disconnect
+        $load connect $keeper
+      }
+      incr count [llength $loads]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+puts "ties shared, cells removed: $removed"

@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/scenes.tcl
 source flow/route_summary.tcl
+source flow/legalize.tcl
 
 # REPAIR ON GLOBAL ROUTES
 # Placement sees half perimeters, and the wires round the macro column are far longer: the top lost
@@ -30,20 +31,32 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # REPAIR
 # Slew and capacitance first, then setup and hold in every scene. The nets that repair edits are
-# routed again before the next estimate.
-global_route -start_incremental
-repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN) -match_cell_footprint
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint
-detailed_placement -max_displacement $::env(REPAIR_DISPLACEMENT)
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/repaired_congestion.rpt
-estimate_parasitics -global_routing
+# routed again before the next estimate. Legalizing every cell after the first repair of the
+# tree-stage database moved 776 of them more than 40 um out of the full SRAM channels (up to
+# 322 um), and setup went from +0.050 ns to -6.462 ns, so only new and resized cells move, and
+# a second round repairs what their moves cost.
+set block [ord::get_db_block]
+foreach round {1 2} {
+  set masters_before [cell_masters $block]
+  global_route -start_incremental
+  repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN) -match_cell_footprint
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -match_cell_footprint
+
+  # A hold buffer goes only where setup keeps HOLD_SETUP_MARGIN on the global routes: two hold
+  # delay cells on a shared segment of the averager's compare cost it 1.85 ns after detailed
+  # routing in the routed top of 35978bc. What is left here, the ECO stage repairs.
+  repair_timing -hold -setup_margin $::env(HOLD_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -match_cell_footprint
+  legalize_changed $block $masters_before $::env(REPAIR_DISPLACEMENT)
+  global_route -end_incremental -congestion_report_file $reports/repaired_congestion_$round.rpt
+  estimate_parasitics -global_routing
+  write_scene_summary repaired_$round
+}
 global_connect
 
 write_stage
 
 # REPORTS
-write_scene_summary repaired
 foreach scene [sta::scenes] {
   report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {capacitance slew fanout input_pin} -digits 3 > $reports/repaired_${scene}_setup.txt
