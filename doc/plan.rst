@@ -778,7 +778,8 @@ data to the MBIST result), the 704 fF capacitance miss and most of the 761 slew 
   1.600 ns at the slow corner (``u_averager.capture_q[2][34]`` to its mismatch register), because the capture
   registers spread over the SRAM's whole pin edge and one weak flop drove 307 fF towards the reduction. The group
   registers take the place of the single mismatch register, so the flag is set on the same edge as before. The
-  trace store (32 bits) and the code store (16 bits) keep the single reduction.
+  routed top of aff7534 then missed setup by 2.127 ns at the trace store's 32-bit compare of macro 0, so the trace
+  store compares in groups of eight as well. The code store's 16-bit word keeps the single reduction.
 - The code store has 256 words, so it is enabled, and its reads compared, only in the lower half of each element.
 - The owners' flags clear on ``rst_n`` and three cycles after each accepted start, while the first element only
   writes. ``MBIST_RESULT`` clears at the start and loads from the flags only at the end, so it never shows a flag of

@@ -123,14 +123,12 @@ module otdr_trace_store
   logic     [BIN_WIDTH-1:0] write_data_q [MACROS];
   logic     [BIN_WIDTH-1:0] read_data    [MACROS];
   logic     [BIN_WIDTH-1:0] capture_q    [MACROS];
-  logic        [MACROS-1:0] mismatch_q;
+  logic               [3:0] mismatch_q   [MACROS];
   logic        [MACROS-1:0] fail_q;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic read_hit;
     logic write_hit;
-    logic all_ones;
-    logic all_zeros;
 
     assign read_hit = acc_read && (acc_read_bin[1:0] == 2'(m));
     assign write_hit = acc_write && (acc_write_all || (acc_write_bin[1:0] == 2'(m)));
@@ -188,20 +186,32 @@ module otdr_trace_store
     end
 
     // BIST compare and fail flag
-    assign all_ones = &capture_q[m];
-    assign all_zeros = !(|capture_q[m]);
+    // As in the averager, each group of eight capture bits is compared in a register beside it.
+    // The routed top of aff7534 missed setup by 2.127 ns into the single 32-bit mismatch
+    // register of macro 0.
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      logic group_ones;
+      logic group_zeros;
+
+      assign group_ones = &capture_q[m][8*g +: 8];
+      assign group_zeros = !(|capture_q[m][8*g +: 8]);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          mismatch_q[m][g] <= 1'b0;
+        end else begin
+          mismatch_q[m][g] <= bist_check_q && (bist_check_expected_q ? !group_ones : !group_zeros);
+        end
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        mismatch_q[m] <= 1'b0;
         fail_q[m] <= 1'b0;
-      end else begin
-        mismatch_q[m] <= bist_check_q && (bist_check_expected_q ? !all_ones : !all_zeros);
-        if (bist_clear_q) begin
-          fail_q[m] <= 1'b0;
-        end else if (mismatch_q[m]) begin
-          fail_q[m] <= 1'b1;
-        end
+      end else if (bist_clear_q) begin
+        fail_q[m] <= 1'b0;
+      end else if (|mismatch_q[m]) begin
+        fail_q[m] <= 1'b1;
       end
     end
   end
