@@ -66,6 +66,23 @@ foreach inst [$block getInsts] {
 }
 puts "clamp inputs held: $clamps"
 
+# A repair buffer cannot go in front of a held clamp (RSZ-3006 at global route in the build of
+# 435c078), so the clamps' enable nets, already buffered at placement, are held as well.
+set enable_nets 0
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isDoNotTouch] && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+      incr enable_nets
+    }
+  }
+}
+puts "clamp enable nets held: $enable_nets"
+
 # GATE CLONES
 # Synthesis gives every enable one clock gate, however far apart its registers are placed. The
 # capture registers along the SRAM pin edges share gates over 660 um, and the tree builder then
@@ -167,6 +184,13 @@ foreach master_name [list [lindex $::env(TIE_HI) 0] [lindex $::env(TIE_LO) 0]] {
         continue
       }
       set loads [lmap iterm [$net getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
+
+      # A tie shared between SRAM pins is routed along the macro's pin row, inside gcells that
+      # the macro leaves no horizontal track (7 wires over in the build of 435c078), so every
+      # SRAM pin keeps a tie of its own.
+      if {[llength [lmap load $loads {expr {[[[$load getInst] getMaster] isBlock] ? 1 : [continue]}}]]} {
+        continue
+      }
       if {$keeper eq "" || $count + [llength $loads] > 8} {
         set keeper $net
         set count [llength $loads]
