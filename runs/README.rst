@@ -155,9 +155,37 @@ DRC counts come from routing.
      - 0
      - 0 (DRC not run; 1 antenna net)
      - 534,081
+   * - `yoke_otdr_channels`_ (``grt`` stage, cells held, two rounds)
+     - yoke_otdr
+     - global route, repaired
+     - -0.015
+     - -0.015
+     - +0.050
+     - 0
+     - not run
+     - 
+   * - `yoke_otdr_channels`_ (sign-off on the ECO database, ``func_on``)
+     - yoke_otdr
+     - routed, ECO
+     - -1.047
+     - -1.176
+     - +0.068
+     - 0
+     - 0 route violations; DRC decks see the record
+     - 
+   * - `yoke_otdr_channels`_ (435c078, ``grt`` before repair)
+     - yoke_otdr
+     - global route
+     - -3.725
+     - -376.3
+     - -1.214
+     - 0
+     - not run
+     - 
 
 .. _first_synthesis: first_synthesis.rst
 .. _yoke_otdr_closure: yoke_otdr_closure.rst
+.. _yoke_otdr_channels: yoke_otdr_channels.rst
 .. _corr_bank_widened: corr_bank_widened.rst
 .. _yoke_otdr_clock_tree: yoke_otdr_clock_tree.rst
 .. _yoke_otdr_routing: yoke_otdr_routing.rst

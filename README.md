@@ -12,79 +12,81 @@ slave on its own 100 MHz clock. The top level `yoke_otdr` holds nine SRAMs and e
 ![Routed yoke_otdr](runs/yoke_otdr_routed.png)
 
 The design is **not signed off**. `corr_bank` is routed to GDS and its whole `signoff run` gives
-SIGNOFF PASS (28 checks) at an outline of 1,205.76 x 530 um (commit 5fdcccb). The top `yoke_otdr` was
-rebuilt from synthesis at commit 35978bc and routed on the bank's views. A sign-off run on its routed
-database, before the ECO stage and without DRC and LVS, passes 13 checks (RTL comparison, equivalence,
-the final netlist's bench, IR, power, routing, the grid, crossings and the constraint checks among
-them) and leaves slack, electrical, clocks and one antenna net open (runs/yoke_otdr_closure.rst).
-The ECO stage, the top's GDS, DRC and LVS of this build and the project's own checks on its final
-netlists have not been run yet.
+SIGNOFF PASS (29 checks) at an outline of 1,205.76 x 530 um; it was rebuilt from RTL at commit
+dc040b0 with the same figures as at 5fdcccb. The top `yoke_otdr` was rebuilt from synthesis at
+commit aff7534, routed on the bank's views and closed by its ECO stage. The whole sign-off run on
+that final database (runs/yoke_otdr_channels.rst) passes the function, RTL comparison, equivalence,
+routing, antenna, grid, crossings, power and constraint checks, and fails on setup (-1.047 ns, the
+trace store's 32-bit BIST compare), on slew and capacitance pins, on the clock slew of six
+registers and on one stale pending row. The trace store's compare was then split into groups of
+eight (435c078), but that RTL has not been routed yet: its first global route read -3.725 ns
+before repair, on 12% more wire than aff7534's placement.
 
-The RTL was frozen at 4007110 and changed since only for reasons from the first sign-off run and its
-review: each SRAM owner compares its own BIST read data (4248d1a), and MBIST's done flag and result
-change on one edge (b34eecd). The bank outline is 1,205.76 x 530 um and the L-shaped die
-2,500 x 2,209.58 um with a 500 x 500 um notch.
+The RTL was frozen at 4007110 and changed since only for reasons from sign-off runs and their
+review: each SRAM owner compares its own BIST read data (4248d1a), MBIST's done flag and result
+change on one edge (b34eecd), and the averager (dc040b0) and the trace store (435c078) compare in
+groups of eight. The bank outline is 1,205.76 x 530 um and the L-shaped die 2,500 x 2,209.58 um
+with a 500 x 500 um notch.
 
 ## Targets and results
 
-Figures name their run. The bank's come from its whole sign-off run at 5fdcccb; the top's from the
-sign-off run on the routed database of 35978bc (build/signoff/top_routed, `-D top_db=routed`),
-unless a row says otherwise.
+Figures name their run. The bank's come from its whole sign-off run at dc040b0 (the same as at
+5fdcccb); the top's from the whole sign-off run on the final (ECO) database of aff7534
+(runs/yoke_otdr_channels.rst), with power, IR, LVS and levels from a second run of those checks
+once the bank's run was in place, unless a row says otherwise.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.695 ns, setup uncertainty 0.26 ns | corr_bank +1.130 ns; yoke_otdr -1.600 ns in `func_on` and `func_off` (117 endpoints, an averager capture register into its 64-bit compare), `scan_shift` met | sign-off runs, runs/yoke_otdr_closure.rst |
-| Hold, slow and fast corners | 0.05 ns uncertainty | corr_bank +0.055 ns; yoke_otdr -0.083 ns (fast, 22 endpoints, scan inputs of the trace accumulator's capture registers) | same |
+| Core clock, slow corner | 8.695 ns, setup uncertainty 0.26 ns | corr_bank +1.130 ns; yoke_otdr -1.047 ns in `func_on` and `func_off` (3 endpoints, the trace store's 32-bit BIST compare), `scan_shift` +2.924 ns | sign-off runs |
+| Hold, slow and fast corners | 0.05 ns uncertainty | corr_bank +0.055 ns; yoke_otdr +0.068 ns (fast, every mode), +0.060 ns across both levels in flat timing | sign-off runs, `make check-flat-timing` |
 | Trace time | at most 46,464 cycles | 45,270 cycles at 24 lanes (22 passes) | bench run `test=workload` |
 | Partition utilization | 58% final | 57.4% routed | bank sign-off run |
 | Channels between partitions | at most 30 um | 29.86 um | runs/yoke_otdr_placed.rst |
-| I/O budgets (3.5 in, 3.9 out, 5.0 AHB) | in the SDC from the mean clock arrival | sdc, constrained and exceptions pass in every mode; port skew 0.328 ns passes | top sign-off run |
-| Unclamped partition outputs | zero | zero in the routed top of 35978bc (`make check-upf`: 160 clamp inputs on 26 enable nets); the check fails on its case | `make check-upf` |
+| I/O budgets (3.5 in, 3.9 out, 5.0 AHB) | in the SDC from the mean clock arrival | sdc, constrained and exceptions pass in every mode; port skew passes | top sign-off run |
+| Unclamped partition outputs | zero | zero in the final top of aff7534 (`make check-upf`: 160 clamp inputs on 26 enable nets); the check fails on its case | `make check-upf` |
 | Static IR drop | 2% at 1.25 x workload power (0.6% bank, 1.0% top) | every rail within its share at both levels, see below | sign-off runs |
-| Netlist power simulation with `VDD_COR` off | no `VDD_AON` flop unknown, first trace matches | passes on the final netlists of 7ec73fb: with the banks from RTL (663 s) and with the banks as their final netlist (5,635 s); not yet run on 35978bc | `make check-power-sim`, `make check-power-sim-banks` |
-| Cells | bank 28,000, top 30,000 locked | bank 18,520; top own logic 20,345 (synthesis) | synthesis of 35978bc |
-| Power | workload | 71.32 mW at the typical corner, the four banks at 10.21 mW each included | top sign-off run |
+| Netlist power simulation with `VDD_COR` off | no `VDD_AON` flop unknown, first trace matches | passes on the final netlists of 7ec73fb with the banks from RTL (663 s) and as their final netlist (5,635 s); on aff7534 see Closed and open | `make check-power-sim`, `make check-power-sim-banks` |
+| Cells | bank 28,000, top 30,000 locked | bank 18,520; top own logic 20,409 (aff7534) and 20,570 (435c078) at synthesis | synthesis |
+| Power | workload | 70.86 mW at the typical corner, the four banks at 10.21 mW each included | top sign-off run |
 
 Static IR drop at the workload's power, with each rail fed at its pins:
 
 | Rail | corr_bank (limit 0.6%) | yoke_otdr (limit 1.0%) | Sum | Sum at 1.25 x power |
 |---|---|---|---|---|
-| `VDD_COR` | 0.030% | 0.084% | 0.114% | 0.14% |
-| `VSS` | 0.038% | 0.594% | 0.632% | 0.79% |
-| `VDD_AON` | none | 0.287% | 0.287% | 0.36% |
+| `VDD_COR` | 0.030% | 0.08% | 0.11% | 0.14% |
+| `VSS` | 0.038% | 0.62% | 0.66% | 0.82% |
+| `VDD_AON` | none | 0.29% | 0.29% | 0.36% |
 
 Drop scales with current, so the sums at 1.25 times the power are 1.25 times those measured. A
-bank cell sees `VDD_COR` and `VSS`, 0.93% in all at 1.25 times the power; a top cell sees `VDD_AON`
-and `VSS`, 1.15%. The top's `VSS` came down from 1.028% with TopMetal1 straps of 20 um whose via
-stacks to the rails are at most 8 cuts wide.
+bank cell sees `VDD_COR` and `VSS`, 0.96% in all at 1.25 times the power; a top cell sees `VDD_AON`
+and `VSS`, 1.19%.
 
 ## Closed and open
 
 Closed: specification and interface (doc/), bit-exact model (model/), the RTL, the self-checking
-bench (twelve runs, all passing on RTL and on both netlists of the top, `mbist_fault` planting a
-stuck read bit in each macro), coverage (98.9% of lines and 98.6% of branches), mutants (27 of 30
-and 18 of 20 in control logic), the constraints for `func_on`, `func_off` and `scan_shift`, the
-UPF, `corr_bank` to GDS with SIGNOFF PASS, and the hand-off scripts and integration notes. On the
-routed top: the RTL comparison, equivalence, the final netlist's bench, IR on every rail, routing,
-the grid, crossings, structure and power.
+bench (twelve runs, all passing on RTL and on the final netlist of the top, `mbist_fault` planting
+a stuck read bit in each macro), coverage, mutants (the same five survivors on the RTL of
+435c078), the constraints for `func_on`, `func_off` and `scan_shift`, the UPF, `corr_bank` to GDS
+with SIGNOFF PASS, and the hand-off scripts and integration notes. On the final top of aff7534:
+the RTL comparison, equivalence, the final netlist's bench, LVS, IR on every rail, routing,
+antennas, the grid, crossings, structure, levels and power; `check-scan`, `check-reset-x` and
+`check-upf` pass on its final netlist and each fails on its case.
 
-Open (each with its figure in `signoff/pending` or runs/yoke_otdr_closure.rst):
-- setup in the averager's compare at each macro (-1.600 ns): a register stage of partial results
-  beside each group of capture registers, and hold repair kept off paths without setup margin;
-- the ECO stage on the routed database (hold -0.083 ns, the remaining slew and capacitance pins,
-  one clock buffer at fanout 16, two clock pins at 276 ps of slew), then the top's GDS, DRC and LVS
-  and a whole sign-off run;
-- one antenna net after two rounds (ratio 243 against 200);
-- the project's own checks on the final netlists of this build, and flat timing, which has not run
-  since 7ec73fb;
-- mutant survivors 1, 19, 102 and 110 are argued unobservable (runs/yoke_otdr_first_signoff.rst);
-  survivor 29 is new and has neither a test nor an argument;
+Open (each with its figure in `signoff/pending` or runs/yoke_otdr_channels.rst):
+- setup in the trace store's compare (-1.047 ns): split into groups of eight in 435c078, whose
+  top has reached global route only (-3.725 ns before repair, on 12% more wire than aff7534; the
+  first round of repair reached +0.042 ns before its hold repair was stopped at landing);
+- 70 slew and 59 capacitance pins at the slow corner, and five averager SRAM 3 data inputs at
+  every corner, which the ECO's sizing does not touch;
+- clock slew of six canceller registers (302 ps against 150 ps at typical);
+- flat timing passes hold and `scan_shift` and misses setup with the top's own path;
+- `check-power-sim` on the final netlist of aff7534 and `check-power-sim-banks` on its routed
+  netlist were still running at landing (see runs/yoke_otdr_channels.rst);
+- mutant survivors 1, 19, 29, 102 and 110 are argued unobservable, not proved
+  (runs/yoke_otdr_first_signoff.rst, runs/yoke_otdr_channels.rst);
 - release 1.0 waits for a sign-off run of the whole design.
 
-The project's own checks, each seen to fail on its case in tests/cases/: `check-scan`,
-`check-reset-x`, `check-power-sim` and `check-power-sim-banks` passed on the final netlists of
-7ec73fb, `check-upf` passes on the routed top of 35978bc, and `check-flat-timing` failed on 7ec73fb.
-`check-floorplan` holds the bank's utilization and channels in CI.
+`check-floorplan` holds the bank's utilization and channels in CI, and fails on its case.
 
 ## Hand-off views
 
