@@ -182,8 +182,18 @@ it); the limits file is the one CI compares.
      - pass
 
 Passing as well: design, size, structure, placement, grid, equiv, crossings, coverage, bench, parasitics, corners,
-routing, rtl, macros, sdc, constrained and exceptions. The DRC decks had run for over 80 minutes at landing, and
-their verdict is given below if the run ended.
+routing, rtl, macros, sdc, constrained, exceptions and gatesim (24 items, every bench run on the synthesized and the
+final netlist, ``mbist_fault`` and ``test_mode`` among them).
+
+DRC took 7,544 s of the run and fails on the power grid at the right edges of the SRAM column::
+
+    fail rule/M5.b: 2 ... at (2280.42, 196.19), (2212.56, 668.68)
+    fail rule/TV1.a: 17 ... at (2211.79, 1190.61), (2212.63, 1190.61), (2213.47, 1190.61) and 14 more
+    fail rule/TV1.b: 57 ... at (2280.19, 75.37), (2280.61, 75.37) and 54 more
+
+The front-end, well and remaining decks report no item. The places are where the top's TopVia1 arrays meet the macro
+grids over the averager (right edge at 2,211 um) and trace store macros (2,280 um). The run did not reach its verdict
+line for the other checks within this session, so slack, electrical and clocks are quoted from their fail lines.
 
 Own checks on this build
 ------------------------

@@ -16,11 +16,12 @@ SIGNOFF PASS (29 checks) at an outline of 1,205.76 x 530 um; it was rebuilt from
 dc040b0 with the same figures as at 5fdcccb. The top `yoke_otdr` was rebuilt from synthesis at
 commit aff7534, routed on the bank's views and closed by its ECO stage. The whole sign-off run on
 that final database (runs/yoke_otdr_channels.rst) passes the function, RTL comparison, equivalence,
-routing, antenna, grid, crossings, power and constraint checks, and fails on setup (-1.047 ns, the
-trace store's 32-bit BIST compare), on slew and capacitance pins, on the clock slew of six
-registers and on one stale pending row. The trace store's compare was then split into groups of
-eight (435c078), but that RTL has not been routed yet: its first global route read -3.725 ns
-before repair, on 12% more wire than aff7534's placement.
+final-netlist bench, LVS, routing, antenna, grid, crossings, IR, power and constraint checks, and
+fails on setup (-1.047 ns, the trace store's 32-bit BIST compare), on slew and capacitance pins, on
+the clock slew of six registers, on DRC (74 TopVia1 and 2 Metal5 items where the grid meets the
+macro grids at the SRAM column's right edges) and on one stale pending row. The trace store's
+compare was then split into groups of eight (435c078), but that RTL has not been routed yet: its
+first global route read -3.725 ns before repair, on 12% more wire than aff7534's placement.
 
 The RTL was frozen at 4007110 and changed since only for reasons from sign-off runs and their
 review: each SRAM owner compares its own BIST read data (4248d1a), MBIST's done flag and result
@@ -79,6 +80,8 @@ Open (each with its figure in `signoff/pending` or runs/yoke_otdr_channels.rst):
 - 70 slew and 59 capacitance pins at the slow corner, and five averager SRAM 3 data inputs at
   every corner, which the ECO's sizing does not touch;
 - clock slew of six canceller registers (302 ps against 150 ps at typical);
+- DRC: TopVia1 width and space (74) and Metal5 space (2) at the right edges of the averager and
+  trace store macros, in the power grid;
 - flat timing passes hold and `scan_shift` and misses setup with the top's own path;
 - `check-power-sim` on the final netlist of aff7534 and `check-power-sim-banks` on its routed
   netlist were still running at landing (see runs/yoke_otdr_channels.rst);
