@@ -204,9 +204,11 @@ Own checks on this build
 - ``check-flat-timing`` on the sign-off run's netlists and parasitics of both levels: hold +0.060 ns at fast across
   the levels, ``scan_shift`` passes at both corners (the 20 ns reset bound is met), and func_on and func_off miss
   setup at slow by the top's own -1.047 ns. The bank's flops see the clock 0.080 to 0.165 ns after the top's mean.
-- ``check-power-sim`` (banks from RTL) on the final netlist and ``check-power-sim-banks`` on the routed netlist were
-  started and had not finished at landing. The bank-netlist run had passed reset, set-up, averaging with the banks
-  off and the power-up, and was in the correlation after 2 hours.
+- ``check-power-sim`` (banks from RTL) passes on the final netlist in 1,791 s, and ``check-power-sim-banks`` on the
+  routed netlist (before the ECO's hold cells, banks as their final netlist) in 8,444 s on a loaded machine. Both
+  match all 2,048 bins of the first trace after power-up (45,441 core cycles from ``CORR_START`` to the interrupt)
+  and leave the status as specified after power-good falls during the drain. Their case was not run on this
+  build.
 
 435c078 at global route
 -----------------------

@@ -46,7 +46,7 @@ once the bank's run was in place, unless a row says otherwise.
 | I/O budgets (3.5 in, 3.9 out, 5.0 AHB) | in the SDC from the mean clock arrival | sdc, constrained and exceptions pass in every mode; port skew passes | top sign-off run |
 | Unclamped partition outputs | zero | zero in the final top of aff7534 (`make check-upf`: 160 clamp inputs on 26 enable nets); the check fails on its case | `make check-upf` |
 | Static IR drop | 2% at 1.25 x workload power (0.6% bank, 1.0% top) | every rail within its share at both levels, see below | sign-off runs |
-| Netlist power simulation with `VDD_COR` off | no `VDD_AON` flop unknown, first trace matches | passes on the final netlists of 7ec73fb with the banks from RTL (663 s) and as their final netlist (5,635 s); on aff7534 see Closed and open | `make check-power-sim`, `make check-power-sim-banks` |
+| Netlist power simulation with `VDD_COR` off | no `VDD_AON` flop unknown, first trace matches | passes on aff7534: on its final netlist with the banks from RTL (1,791 s), and on its routed netlist (before the ECO's hold cells) with the banks as their final netlist (8,444 s); every first-trace bin matches |  `make check-power-sim`, `make check-power-sim-banks` |
 | Cells | bank 28,000, top 30,000 locked | bank 18,520; top own logic 20,409 (aff7534) and 20,570 (435c078) at synthesis | synthesis |
 | Power | workload | 70.86 mW at the typical corner, the four banks at 10.21 mW each included | top sign-off run |
 
@@ -70,8 +70,9 @@ a stuck read bit in each macro), coverage, mutants (the same five survivors on t
 435c078), the constraints for `func_on`, `func_off` and `scan_shift`, the UPF, `corr_bank` to GDS
 with SIGNOFF PASS, and the hand-off scripts and integration notes. On the final top of aff7534:
 the RTL comparison, equivalence, the final netlist's bench, LVS, IR on every rail, routing,
-antennas, the grid, crossings, structure, levels and power; `check-scan`, `check-reset-x` and
-`check-upf` pass on its final netlist and each fails on its case.
+antennas, the grid, crossings, structure, levels and power; `check-scan`, `check-reset-x`,
+`check-upf` and `check-power-sim` pass on its final netlist (the first three fail on their cases
+in this build), and `check-power-sim-banks` passes on its routed netlist.
 
 Open (each with its figure in `signoff/pending` or runs/yoke_otdr_channels.rst):
 - setup in the trace store's compare (-1.047 ns): split into groups of eight in 435c078, whose
@@ -83,8 +84,6 @@ Open (each with its figure in `signoff/pending` or runs/yoke_otdr_channels.rst):
 - DRC: TopVia1 width and space (74) and Metal5 space (2) at the right edges of the averager and
   trace store macros, in the power grid;
 - flat timing passes hold and `scan_shift` and misses setup with the top's own path;
-- `check-power-sim` on the final netlist of aff7534 and `check-power-sim-banks` on its routed
-  netlist were still running at landing (see runs/yoke_otdr_channels.rst);
 - mutant survivors 1, 19, 29, 102 and 110 are argued unobservable, not proved
   (runs/yoke_otdr_first_signoff.rst, runs/yoke_otdr_channels.rst);
 - release 1.0 waits for a sign-off run of the whole design.
