@@ -96,7 +96,7 @@ TOP_CTS_ENV := GATE_SPAN=150 TIE_SHARE_DISTANCE=20 CTS_CLUSTER_SIZE=8 CTS_BUF_DI
   CTS_BUFFERS="sg13g2_buf_8 sg13g2_buf_16" SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 CTS_PREPARE_TCL=flow/yoke_otdr/clock_prepare.tcl \
   CTS_FINISH_TCL=flow/yoke_otdr/clock_branches.tcl SRAM_ADVANCE=0.5 BRANCH_BUFFER=sg13g2_buf_16 \
   BRANCH_DELAY=0.13 WIRE_DELAY=0.1 GATE_DELAY=0.4 BRANCH_TOLERANCE=0.05 REPEATER_SPACING=450 \
-  ROOT_DELAY_STAGES=7
+  ROOT_DELAY_STAGES=7 STUB_REACH=400
 
 # ROUTING
 # No vertical signal layer crosses an SRAM, so every wire between the averager channels, and from
@@ -133,7 +133,8 @@ TOP_FINISH_ENV := ANTENNA_ROUNDS=2 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g
 # +0.002 ns at the fast corner once extracted, so the margin here is 0.08 ns. Setup is repaired by
 # sizing alone and keeps the tree's margin. That run took no antenna round after its own route and
 # left 191 nets over the ratio, so the ECO takes two rounds, as the route does.
-TOP_ECO_ENV := ECO_MODES="func_on func_off scan_shift" SETUP_MARGIN=0.05 HOLD_MARGIN=0.08 ANTENNA_ROUNDS=2
+TOP_ECO_ENV := ECO_MODES="func_on func_off scan_shift" SETUP_MARGIN=0.05 HOLD_MARGIN=0.08 ANTENNA_ROUNDS=2 \
+  ECO_ELECTRICAL_MARGIN=10
 
 # The ECO's database is the final top. Its DEF, SPEF and GDS share its name, and the GDS, the final
 # views, the picture, the UPF check and sign-off all read them.
@@ -176,7 +177,7 @@ $(TOP)/stamps/pins: FORCE
 $(TOP)/stamps/scan_swap: FORCE
 	$(call stamp,flow/load.tcl flow/scan_swap.tcl,$(TOP_SCAN_ENV))
 $(TOP)/stamps/pdn: FORCE
-	$(call stamp,flow/load.tcl flow/yoke_otdr/pdn.tcl,$(TOP_PDN_ENV))
+	$(call stamp,flow/load.tcl flow/yoke_otdr/pdn.tcl flow/yoke_otdr/pdn_rails.tcl,$(TOP_PDN_ENV))
 $(TOP)/stamps/gpl: FORCE
 	$(call stamp,flow/load.tcl flow/global_place.tcl flow/yoke_otdr/capture_registers.tcl $(TOP_SDC),$(TOP_PLACE_ENV))
 $(TOP)/stamps/stitch: FORCE

@@ -318,6 +318,50 @@ foreach net [$block getNets] {
 }
 puts "clock buffers added at fanout over $limit: $split"
 
+# FAR SINKS
+# The tree builder hangs some registers straight on a trunk net that crosses the SRAM column:
+# the routed top of aff7534 had u_canceller.tap_coef_q[0][9] about 1,000 um from its driver at
+# 302 ps of clock slew (typical) against 150. A register or clock gate more than STUB_REACH um
+# from its tree buffer gets a buffer of the branch master beside it, so the long wire ends on
+# one buffer input and the pin sees a short net.
+set reach [expr {round($::env(STUB_REACH) * 1000)}]
+set master [[ord::get_db] findMaster $::env(BRANCH_BUFFER)]
+set stubs 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  foreach sink $far {
+    lassign $sink iterm x y
+    incr stubs
+    set buffer [odb::dbInst_create $block $master "clkbuf_far_$stubs"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set stub_net [odb::dbNet_create $block "clknet_far_$stubs"]
+    $stub_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stub_net
+    $iterm disconnect
+    $iterm connect $stub_net
+  }
+}
+puts "clock buffers added beside sinks over $::env(STUB_REACH) um from their driver: $stubs"
+
 # Report
 estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/cts_early_branches.txt w]

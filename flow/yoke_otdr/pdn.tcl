@@ -194,6 +194,18 @@ add_pdn_connect -grid drawn -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# RAIL STACKS BESIDE THE SRAMS
+# Where an SRAM strap runs out onto a TopMetal1 strap across the macro's edge, the rows' via
+# stacks on that strap give up their TopVia1, or the whole stack where the Metal5 pad only comes
+# near the SRAM strap. 1.0 um is over twice TopVia1's spacing. The stage stops if any is left.
+source flow/yoke_otdr/pdn_rails.tcl
+lassign [drop_rail_stacks $::env(M5_WIDTH) 1.0] vias stacks
+puts "rail stacks beside SRAM straps: $vias TopVia1 rows removed, $stacks stacks removed"
+set left [rail_stack_conflicts $::env(M5_WIDTH) 1.0]
+if {[llength $left] > 0} {
+  error "[llength $left] rail stacks still meet an SRAM strap"
+}
+
 foreach net {VDD_AON VDD_COR VSS} {
   check_power_grid -net $net -floorplanning
 }
