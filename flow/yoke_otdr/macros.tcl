@@ -132,9 +132,31 @@ if {$top + $side_halo > $notch_bottom} {
 # CODE STORE
 # Top left of the front-end corner, upright so that its pins face the probe, sequencer and
 # canceller below it.
+# The global router's cells are ROUTE_GCELL um square from the die's origin. With the macro one
+# side halo under the die's top edge, its pin row stood 0.01 um inside a routing cell that the
+# macro covers whole, which has no horizontal track, and the nets to its A_BIST_DIN pins
+# overflowed Metal3 there (GRT-0116, 12 over). The macro steps down the 0.42 um track grid until
+# its pin row stands in the middle third of a routing cell, whose lower part is free.
 set code [lindex $codes 0]
 set code_height [lindex [size_of $code] 1]
-set code_y [expr {$height - $side_halo - $code_height}]
+set pin_offset $code_height
+foreach mterm [[$code getMaster] getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_offset [expr {min($pin_offset, [ord::dbu_to_microns [[$mterm getBBox] yMin]])}]
+  }
+}
+set gcell $::env(ROUTE_GCELL)
+set code_y [expr {floor(($height - $side_halo - $code_height) / 0.42) * 0.42}]
+for {set step 0} {$step < 20} {incr step} {
+  set fraction [expr {fmod($code_y + $pin_offset, $gcell) / $gcell}]
+  if {$fraction >= 1.0 / 3 && $fraction <= 2.0 / 3} {
+    break
+  }
+  set code_y [expr {$code_y - 0.42}]
+}
+if {$step == 20} {
+  error "no place for the code store with its pins inside a routing cell"
+}
 place $code $column_left $code_y R0
 set box [$code getBBox]
 set x0 [expr {[$box xMin] / 1000.0}]
