@@ -70,15 +70,6 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-
-# Slew and capacitance come first, on the routed parasitics. The routed top of aff7534 kept 70
-# slew and 59 capacitance misses at slow after an ECO that sized for timing alone, among them
-# five averager SRAM data inputs whose typical limit (0.476 ns) sits below the slow one.
-repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN) \
-  -match_cell_footprint
-set design_cells [expr {[llength [$block getInsts]] - [llength [dict keys $masters_before]]}]
-puts "cells added by the electrical repair: $design_cells"
-write_scene_summary eco_electrical
 repair_timing -sequence sizeup,swap -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -match_cell_footprint
 write_scene_summary eco_repaired
@@ -114,8 +105,7 @@ foreach inst [$block getInsts] {
 puts "diodes added at macro inputs: $diodes"
 
 # NEW AND RESIZED CELLS
-# Setup repair only sizes, so every new cell but the diodes and the electrical repair's buffers
-# comes from hold repair.
+# Setup repair only sizes, so every new cell but the diodes comes from hold repair.
 set added [dict create]
 set resized 0
 foreach inst [$block getInsts] {
@@ -127,7 +117,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-set hold_cells [expr {[tcl::mathop::+ 0 {*}[dict values $added]] - $diodes - $design_cells}]
+set hold_cells [expr {[tcl::mathop::+ 0 {*}[dict values $added]] - $diodes}]
 puts "hold cells added: $hold_cells, resized: $resized"
 
 # LEGALIZATION
@@ -188,7 +178,6 @@ tee -file $reports/eco_area.txt {report_design_area}
 
 # SUMMARY
 set summary [open $reports/eco_summary.txt w]
-puts $summary [format "%-32s %6d" "electrical repair cells added" $design_cells]
 puts $summary [format "%-32s %6d" "hold cells added" $hold_cells]
 puts $summary [format "%-32s %6d" "cells resized" $resized]
 puts $summary [format "%-32s %6d" "diodes at macro inputs" $diodes]

@@ -133,8 +133,7 @@ TOP_FINISH_ENV := ANTENNA_ROUNDS=2 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g
 # +0.002 ns at the fast corner once extracted, so the margin here is 0.08 ns. Setup is repaired by
 # sizing alone and keeps the tree's margin. That run took no antenna round after its own route and
 # left 191 nets over the ratio, so the ECO takes two rounds, as the route does.
-TOP_ECO_ENV := ECO_MODES="func_on func_off scan_shift" SETUP_MARGIN=0.05 HOLD_MARGIN=0.08 ANTENNA_ROUNDS=2 \
-  ECO_ELECTRICAL_MARGIN=10
+TOP_ECO_ENV := ECO_MODES="func_on func_off scan_shift" SETUP_MARGIN=0.05 HOLD_MARGIN=0.08 ANTENNA_ROUNDS=2
 
 # The ECO's database is the final top. Its DEF, SPEF and GDS share its name, and the GDS, the final
 # views, the picture, the UPF check and sign-off all read them.
