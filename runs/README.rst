@@ -182,8 +182,27 @@ DRC counts come from routing.
      - 0
      - not run
      - 
+   * - `yoke_otdr_grid_edges`_ (05ccb1a, tree stage, flow mode)
+     - yoke_otdr
+     - clock tree
+     - +0.065
+     - 0
+     - +0.034
+     - 
+     - 
+     - 
+   * - `yoke_otdr_grid_edges`_ (ECO trial with repair_design on the routed aff7534)
+     - yoke_otdr
+     - ECO
+     - -1.477
+     - 
+     - +0.068
+     - 
+     - 0
+     - 
 
 .. _first_synthesis: first_synthesis.rst
+.. _yoke_otdr_grid_edges: yoke_otdr_grid_edges.rst
 .. _yoke_otdr_closure: yoke_otdr_closure.rst
 .. _yoke_otdr_channels: yoke_otdr_channels.rst
 .. _corr_bank_widened: corr_bank_widened.rst

@@ -22,6 +22,12 @@ the clock slew of six registers, on DRC (74 TopVia1 and 2 Metal5 items where the
 macro grids at the SRAM column's right edges) and on one stale pending row. The trace store's
 compare was then split into groups of eight (435c078), but that RTL has not been routed yet: its
 first global route read -3.725 ns before repair, on 12% more wire than aff7534's placement.
+Since then (d44d2d9 to 1b8282f, runs/yoke_otdr_grid_edges.rst) the flow keeps the rows' via
+stacks off the SRAM grid's Metal5 straps (the cause of the DRC items), buffers tree sinks over
+400 um from their tree buffer (the cause of the clock slew), and places the code store so that its
+pin row is not in a routing cell without tracks. These reached the tree stage only (setup +0.065
+ns in flow mode); none of them has been routed or signed off, so every figure below is still of
+aff7534.
 
 The RTL was frozen at 4007110 and changed since only for reasons from sign-off runs and their
 review: each SRAM owner compares its own BIST read data (4248d1a), MBIST's done flag and result
@@ -79,10 +85,13 @@ Open (each with its figure in `signoff/pending` or runs/yoke_otdr_channels.rst):
   top has reached global route only (-3.725 ns before repair, on 12% more wire than aff7534; the
   first round of repair reached +0.042 ns before its hold repair was stopped at landing);
 - 70 slew and 59 capacitance pins at the slow corner, and five averager SRAM 3 data inputs at
-  every corner, which the ECO's sizing does not touch;
-- clock slew of six canceller registers (302 ps against 150 ps at typical);
+  every corner, which the ECO's sizing does not touch; an electrical repair in the ECO was tried
+  on aff7534 and made setup worse (-1.477 ns), so it is not in the flow;
+- clock slew of six canceller registers (302 ps against 150 ps at typical): far sinks buffered
+  in the tree stage since d44d2d9, not yet routed;
 - DRC: TopVia1 width and space (74) and Metal5 space (2) at the right edges of the averager and
-  trace store macros, in the power grid;
+  trace store macros, in the power grid: the grid stage removes the clashing rail stacks since
+  d44d2d9 (35 found, none left), not yet routed or checked by sign-off DRC;
 - flat timing passes hold and `scan_shift` and misses setup with the top's own path;
 - mutant survivors 1, 19, 29, 102 and 110 are argued unobservable, not proved
   (runs/yoke_otdr_first_signoff.rst, runs/yoke_otdr_channels.rst);
