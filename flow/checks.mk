@@ -4,7 +4,7 @@ CHECK_BANK_NETLIST ?= build/corr_bank/final/corr_bank.v
 CHECK_BANK_LEF ?= $(dir $(CHECK_BANK_NETLIST))corr_bank.lef
 CHECK_PLACED_DB ?= build/yoke_otdr/placed.odb
 
-.PHONY: check-scan check-scan-case check-reset-x check-reset-x-case checks-placed-netlist
+.PHONY: check-electrical-case check-scan check-scan-case check-reset-x check-reset-x-case checks-placed-netlist
 
 # NETLISTS
 # The checks simulate the netlists in place and name none as a prerequisite, because even an
@@ -58,3 +58,8 @@ check-reset-x-case:
 	  echo "the reset simulation passed a register without reset"; exit 1; fi
 	grep "^FAIL cor_pwr_req is x at the end of reset" $(CHECKS)/reset_x_case/run.log
 	echo "the reset simulation caught the register without reset"
+
+# The electrical repair of the ECO stage reads the timer's report line by line. The case gives it
+# a good report and one with a line of unknown form, which must stop it.
+check-electrical-case:
+	$(OPENROAD_RUN) tests/cases/electrical_report.tcl

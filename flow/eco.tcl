@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/scenes.tcl
 source flow/route_steps.tcl
 source flow/legalize.tcl
+source flow/electrical.tcl
 
 # SCENES
 # Each corner reads its own copy of the routed parasitics, scaled as sign-off scales them.
@@ -70,6 +71,12 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Slew and capacitance come first, on the routed parasitics, by sizing each failing net's driver
+# (flow/electrical.tcl).
+set electrical_left [electrical_repair $block $::env(ECO_ELECTRICAL_ROUNDS) $::env(ECO_ELECTRICAL_MARGIN) \
+  $::env(ECO_ELECTRICAL_BUFFER) $reports/eco_electrical_repair.txt]
+write_scene_summary eco_electrical
 repair_timing -sequence sizeup,swap -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -match_cell_footprint
 write_scene_summary eco_repaired
@@ -105,7 +112,8 @@ foreach inst [$block getInsts] {
 puts "diodes added at macro inputs: $diodes"
 
 # NEW AND RESIZED CELLS
-# Setup repair only sizes, so every new cell but the diodes comes from hold repair.
+# Setup repair only sizes, so every new cell but the diodes and the electrical repair's buffers
+# comes from hold repair.
 set added [dict create]
 set resized 0
 foreach inst [$block getInsts] {
@@ -117,14 +125,40 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-set hold_cells [expr {[tcl::mathop::+ 0 {*}[dict values $added]] - $diodes}]
+set hold_cells [expr {[tcl::mathop::+ 0 {*}[dict values $added]] - $diodes - $::electrical_buffers}]
 puts "hold cells added: $hold_cells, resized: $resized"
 
 # LEGALIZATION
 # Hold delay cells crowd the 40 um channels between facing SRAMs, and with the default search
 # (500 sites, 100 rows) six of them found no free site. The nearest free rows then lie beyond
 # the macros.
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [$inst getLocation]
+}
 legalize_changed $block $masters_before {500 500}
+
+# How far legalization moved the new and resized cells, the largest first.
+set dbu [$block getDefUnits]
+set moves {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[dict exists $places_before $name]} {
+    lassign [dict get $places_before $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    lappend moves [list $name [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]]
+  }
+}
+set moves [lsort -real -decreasing -index 1 $moves]
+set moved [open $reports/eco_moves.txt w]
+foreach move $moves {
+  puts $moved [format "%-60s %8.1f um" {*}$move]
+}
+close $moved
+puts "largest legalization moves: [lrange $moves 0 4]"
 
 # TOUCHED WIRES
 # A net whose pins changed or moved loses its wire and is routed again from its new guide.
@@ -178,6 +212,8 @@ tee -file $reports/eco_area.txt {report_design_area}
 
 # SUMMARY
 set summary [open $reports/eco_summary.txt w]
+puts $summary [format "%-32s %6d" "electrical repair buffers" $::electrical_buffers]
+puts $summary [format "%-32s %6d" "electrical pins left at repair" $electrical_left]
 puts $summary [format "%-32s %6d" "hold cells added" $hold_cells]
 puts $summary [format "%-32s %6d" "cells resized" $resized]
 puts $summary [format "%-32s %6d" "diodes at macro inputs" $diodes]

@@ -2,7 +2,7 @@
 # Every level from its RTL to GDS and views, the sign-off command on the bank and then on the top
 # (whose levels check needs the bank's whole run), the hand-off views, then the project's own
 # checks and their failing cases. It takes hours and runs outside CI.
-OWN_CHECKS := check-floorplan check-floorplan-case check-upf check-scan check-scan-case check-reset-x \
+OWN_CHECKS := check-floorplan check-floorplan-case check-electrical-case check-upf check-scan check-scan-case check-reset-x \
   check-reset-x-case check-power-sim check-power-sim-case check-flat-timing check-flat-timing-case \
   check-power-sim-banks
 

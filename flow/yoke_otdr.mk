@@ -133,8 +133,11 @@ TOP_FINISH_ENV := ANTENNA_ROUNDS=2 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g
 # checks it in every mode. With a hold margin of 0.05 ns the first ECO on the routed top ended at
 # +0.002 ns at the fast corner once extracted, so the margin here is 0.08 ns. Setup is repaired by
 # sizing alone and keeps the tree's margin. That run took no antenna round after its own route and
-# left 191 nets over the ratio, so the ECO takes two rounds, as the route does.
-TOP_ECO_ENV := ECO_MODES="func_on func_off scan_shift" SETUP_MARGIN=0.05 HOLD_MARGIN=0.08 ANTENNA_ROUNDS=2
+# left 191 nets over the ratio, so the ECO takes two rounds, as the route does. Slew and
+# capacitance misses on the routed parasitics are sized away first, to 20% under the limit, in up
+# to three rounds; a driver that cannot grow gets an sg13g2_buf_8 (flow/electrical.tcl).
+TOP_ECO_ENV := ECO_MODES="func_on func_off scan_shift" SETUP_MARGIN=0.05 HOLD_MARGIN=0.08 ANTENNA_ROUNDS=2 \
+  ECO_ELECTRICAL_ROUNDS=3 ECO_ELECTRICAL_MARGIN=20 ECO_ELECTRICAL_BUFFER=sg13g2_buf_8
 
 # The ECO's database is the final top. Its DEF, SPEF and GDS share its name, and the GDS, the final
 # views, the picture, the UPF check and sign-off all read them.
@@ -197,7 +200,8 @@ $(TOP)/stamps/route_finish: FORCE
 	$(call stamp,flow/load.tcl flow/route_finish.tcl flow/route_summary.tcl flow/route_steps.tcl \
 	  $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(DONT_USE))
 $(TOP)/stamps/eco: FORCE
-	$(call stamp,flow/load.tcl flow/eco.tcl flow/scenes.tcl flow/route_steps.tcl flow/legalize.tcl $(TOP_SDC),$(TOP_PLACE_ENV) \
+	$(call stamp,flow/load.tcl flow/eco.tcl flow/electrical.tcl flow/scenes.tcl flow/route_steps.tcl flow/legalize.tcl \
+	  $(TOP_SDC),$(TOP_PLACE_ENV) \
 	  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(TOP_ECO_ENV) $(DONT_USE))
 $(TOP)/stamps/gds: FORCE
 	$(call stamp,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_GDS_FILES),$(PLATFORM_DIR))
