@@ -254,8 +254,27 @@ DRC counts come from routing.
      - 0
      - 
      - 
+   * - `yoke_otdr_eco_electrical`_ (ECO trial with the electrical repair on the routed 748ad94, before its reroute)
+     - yoke_otdr
+     - ECO
+     - +0.115
+     - 0
+     - +0.080
+     - 
+     - 
+     - 
+   * - `yoke_otdr_eco_electrical`_ (the same ECO trial, rerouted and extracted)
+     - yoke_otdr
+     - ECO
+     - -0.942
+     - -3.2
+     - -0.036
+     - 
+     - 0
+     - 
 
 .. _first_synthesis: first_synthesis.rst
+.. _yoke_otdr_eco_electrical: yoke_otdr_eco_electrical.rst
 .. _yoke_otdr_wire_calibration: yoke_otdr_wire_calibration.rst
 .. _yoke_otdr_grid_edges: yoke_otdr_grid_edges.rst
 .. _yoke_otdr_closure: yoke_otdr_closure.rst
