@@ -75,3 +75,19 @@ What the reroute showed:
 Open: the hold cells at the averager SRAM inputs need room in their channel (or a channel
 free of logic that needs no SRAM pin), and the ECO repairs once, so what its own reroute
 changes stays until another pass.
+
+DRC on the trial's layout
+-------------------------
+
+The trial's database was streamed with the stage's own merge (def2stream, the kit's cells, the
+SRAMs and the bank's GDS) and judged by ``signoff run signoff/yoke_otdr.toml --only drc
+-D top_db=trial748 -j 4`` (2,314 s)::
+
+    FAIL  drc          3 of 4 items passed, 2314 s
+            fail pending/*: nothing fails under the pending row yoke_otdr:drc: remove the row
+            note: density was not checked
+
+Every deck passes on the layout of 748ad94, whose grid keeps the rows' via stacks off the SRAM
+grid's Metal5 straps (d44d2d9): the TopVia1 and Metal5 items at the SRAM column's right edges
+are gone, so the pending row was removed. The layout that sign-off takes as final is judged in
+its own run.
