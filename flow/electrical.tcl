@@ -127,6 +127,11 @@ proc electrical_round {block round margin buffer_cell report} {
       puts $report [format "round %d %-50s %5.2f left: driven by a port" $round $name $ratio]
       continue
     }
+    if {[$driver isDoNotTouch]} {
+      puts $report [format "round %d %-50s %5.2f left: do-not-touch driver %s" $round $name $ratio \
+        [$driver getName]]
+      continue
+    }
     # A buffer beside the driver takes every load, once. Its nets have no extracted parasitics,
     # so the timer keeps reading the old wire on the driver until the ECO's route is extracted.
     set driver_name [$driver getName]
@@ -136,8 +141,13 @@ proc electrical_round {block round margin buffer_cell report} {
       continue
     }
     dict set ::electrical_buffered $driver_name $round
-    insert_buffer -buffer_cell $buffer_cell -net $net \
-      -buffer_name eco_electrical_${round}_[incr ::electrical_buffers]
+    if {[catch {insert_buffer -buffer_cell $buffer_cell -net $net \
+        -buffer_name eco_electrical_${round}_[expr {$::electrical_buffers + 1}]} message]} {
+      puts $report [format "round %d %-50s %5.2f left: the buffer was refused: %s" $round $name \
+        $ratio $message]
+      continue
+    }
+    incr ::electrical_buffers
     puts $report [format "round %d %-50s %5.2f buffered with %s after %s" $round $name $ratio \
       $buffer_cell $driver_name]
     incr edits
