@@ -8,9 +8,9 @@ correlator banks inside are on ``VDD_COR``, which the board switches off between
 nine SRAMs included, is on ``VDD_AON``.
 
 The ports and registers are specified in *Yoke-OTDR interface* and the design in *Yoke-OTDR specification*. These
-notes give what placing and powering the block needs. The block is not signed off yet. Measured figures below come
-from the first sign-off run of the top (run record *yoke_otdr first full sign-off run*, build of commit 7ec73fb) and
-stand until a later run replaces them.
+notes give what placing and powering the block needs. The block is not signed off yet. Power and IR figures below
+come from the release run of the top at commit a849699 (run record *The top with its clamps beside the bank pins,
+routed and closed by the ECO*); other measured figures name their build and stand until a later run replaces them.
 
 Outline and notch
 -----------------
@@ -82,8 +82,8 @@ chip's own ``VDD_COR`` pads and switched by the board. ``VDD_AON`` and ``VSS`` a
      - 10 x 8
      - y = 0, x = 1,297.76, 1,505.28, 1,712.80, 1,920.32, 2,127.84, 2,335.36
 
-The current of each rail follows from the sign-off power at the workload, 68.47 mW at the typical corner, of which
-the four banks draw 10.12 mW each. We did not measure how a rail's current divides between its taps, so the per-tap
+The current of each rail follows from the sign-off power at the workload, 70.71 mW at the typical corner, of which
+the four banks draw 10.21 mW each. How a rail's current divides between its taps was not measured, so the per-tap
 figure is the mean.
 
 .. list-table::
@@ -95,20 +95,20 @@ figure is the mean.
      - Per tap (mA)
      - At 1.25 x power (mA)
    * - ``VDD_COR``
-     - 40.5
-     - 33.7
-     - 8.4
-     - 42.2
+     - 40.8
+     - 34.0
+     - 8.5
+     - 42.5
    * - ``VDD_AON``
-     - 28.0
-     - 23.3
-     - 3.9
-     - 29.2
+     - 29.9
+     - 24.9
+     - 4.2
+     - 31.1
    * - ``VSS``
-     - 68.5
-     - 57.1
-     - 9.5
-     - 71.3
+     - 70.7
+     - 58.9
+     - 9.8
+     - 73.7
 
 IR-drop budget
 --------------
@@ -127,24 +127,24 @@ to the taps is in none of these figures.
      - Sum at 1.25 x power
      - Left of 2%
    * - ``VDD_COR``
-     - 0.031%
-     - 0.083%
+     - 0.030%
+     - 0.084%
      - 0.14%
      - 1.86%
    * - ``VSS``
-     - 0.039%
-     - 1.028%
-     - 1.33%
-     - 0.67%
+     - 0.038%
+     - 0.625%
+     - 0.83%
+     - 1.17%
    * - ``VDD_AON``
      - none
-     - 0.424%
-     - 0.53%
-     - 1.47%
+     - 0.265%
+     - 0.33%
+     - 1.67%
 
 The shares give the whole 2% to the block, so the chip's grid has no allocation of its own. What the block leaves
-unused is in the last column, and the chip may spend it only if the chip's own limit is counted from its pads. Note
-that the top's ``VSS`` is over its 1.0% share at ``u_bank3``, the bank farthest from the bottom taps.
+unused is in the last column, and the chip may spend it only if the chip's own limit is counted from its pads. The
+bank figures are from the bank's own release run on the build of dc040b0.
 
 Bank power sequence
 -------------------
@@ -309,8 +309,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final databases, ``corr_bank`` for reference and
-``yoke_otdr`` for placement, with a manifest that names the commit and a digest of each view. We wrote and checked
-them by script on copies of the build of commit 7ec73fb. A full ``make handoff`` has not been run yet.
+``yoke_otdr`` for placement, with a manifest that names the commit and a digest of each view. On the final top of
+commit a849699, ``make handoff-top`` wrote all thirteen of the top's views. The bank's views, and with them the
+manifest, stopped at the freshness test, which asks each copied view to be younger than its database: the build folder
+was restored with the bank's database dated after the GDS, SPEF and Liberty written from it.
 
 .. list-table::
    :header-rows: 1
@@ -365,5 +367,5 @@ Estimates
 - The power, and so the currents and IR drops above, comes from the testbench's workload run at the typical corner,
   with activity from a simulation without cell delays, so glitch power is left out. Sign-off averaged it over the
   whole run of 1.02 ms, of which the correlation and trace readout take the last 0.39 ms, and each bank counts with
-  the 10.12 mW of its own run. The current during a correlation pass was not measured apart and is likely higher.
+  the 10.21 mW of its own run. The current during a correlation pass was not measured apart and is likely higher.
 - The slow and fast parasitics scale the nominal extraction by 12% in capacitance. They are not separate extractions.

@@ -272,8 +272,36 @@ DRC counts come from routing.
      - 
      - 0
      - 
+   * - `yoke_otdr_clamps_routed`_ (a849699, global route after both repair rounds)
+     - yoke_otdr
+     - global route
+     - -1.306
+     - -86.5
+     - -1.991
+     - 0
+     - 
+     - 
+   * - `yoke_otdr_clamps_routed`_ (a849699, routed and extracted, before the ECO)
+     - yoke_otdr
+     - detailed route
+     - -0.715
+     - -7.9
+     - -0.273
+     - 
+     - 0
+     - 
+   * - `yoke_otdr_clamps_routed`_ (a849699, final top after the ECO, release run)
+     - yoke_otdr
+     - ECO, sign-off
+     - -4.623
+     - -39.8
+     - -0.150
+     - 
+     - 0
+     - 529,180
 
 .. _first_synthesis: first_synthesis.rst
+.. _yoke_otdr_clamps_routed: yoke_otdr_clamps_routed.rst
 .. _yoke_otdr_eco_electrical: yoke_otdr_eco_electrical.rst
 .. _yoke_otdr_wire_calibration: yoke_otdr_wire_calibration.rst
 .. _yoke_otdr_grid_edges: yoke_otdr_grid_edges.rst
