@@ -131,7 +131,8 @@ content), about 18 minutes::
 
 Own checks on the final netlist of a849699 (make, one after another beside the release run):
 check-upf (160 clamp inputs on 28 enable nets) and its case, check-scan (every chain, 959 shift
-cycles) and its case, check-reset-x and its case, check-electrical-case pass. Flat timing
+cycles) and its case, check-reset-x and its case, check-electrical-case, check-power-sim (1,825 s, banks from RTL) and
+its case (1,165 s) pass. Flat timing
 (make check-flat-timing on the release run's netlists and parasitics) fails with the top's own
 figures: func_on slow setup -4.623 ns and hold -0.034 ns, func_on fast hold -0.150 ns, func_off
 slow setup -1.833 ns.

@@ -134,7 +134,7 @@ runs/yoke_otdr_clamps_routed.rst) gave:
 | yoke_otdr | SIGNOFF FAIL (27 passed, `--release`) | slack (setup -4.623 ns, hold -0.150 ns), electrical (65 slew, 21 capacitance pins at slow), record (figures of the first sign-off run), clocks (stale pending row only, since removed) |
 
 Own checks on that build: `check-upf`, `check-scan`, `check-reset-x`, `check-power-sim` (1,825 s)
-and `check-electrical-case` pass, the first three with their failing cases; `check-flat-timing`
+and `check-electrical-case` pass, the first four with their failing cases; `check-flat-timing`
 fails with the top's slack; `check-power-sim-banks` was not run on it.
 
 ## Use
