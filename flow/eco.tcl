@@ -74,7 +74,7 @@ global_route -start_incremental
 
 # Slew and capacitance come first, on the routed parasitics, by sizing each failing net's driver
 # (flow/electrical.tcl).
-set electrical_left [electrical_repair $block $::env(ECO_ELECTRICAL_ROUNDS) $::env(ECO_ELECTRICAL_MARGIN) \
+set electrical_left [electrical_repair $::env(ECO_ELECTRICAL_ROUNDS) $::env(ECO_ELECTRICAL_MARGIN) \
   $::env(ECO_ELECTRICAL_BUFFER) $reports/eco_electrical_repair.txt]
 write_scene_summary eco_electrical
 repair_timing -sequence sizeup,swap -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \

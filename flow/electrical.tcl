@@ -46,7 +46,7 @@ proc cell_family {master} {
 }
 
 # One round: each net with a miss gets its driver sized, or a buffer. Returns the count of edits.
-proc electrical_round {block round margin buffer_cell report} {
+proc electrical_round {round margin buffer_cell report} {
   set dont_use $::env(DONT_USE)
   set ratios [dict create]
   set nets [dict create]
@@ -90,10 +90,9 @@ proc electrical_round {block round margin buffer_cell report} {
     set need [expr {$ratio / (1.0 - $margin / 100.0)}]
     set target ""
     if {$driver ne ""} {
-      set inst $driver
-      set master [[$inst getMaster] getName]
+      set master [[$driver getMaster] getName]
       set family [cell_family $master]
-      if {$family ne "" && ![$inst isDoNotTouch]} {
+      if {$family ne "" && ![$driver isDoNotTouch]} {
         lassign $family base drive
         set larger {}
         foreach cell [get_lib_cells -quiet */${base}_*] {
@@ -119,7 +118,7 @@ proc electrical_round {block round margin buffer_cell report} {
     if {$target ne ""} {
       replace_cell $sta_inst [lindex [get_lib_cells */$target] 0]
       puts $report [format "round %d %-50s %5.2f sized %s %s to %s" $round $name $ratio \
-        [$inst getName] $master $target]
+        [$driver getName] $master $target]
       incr edits
       continue
     }
@@ -155,7 +154,7 @@ proc electrical_round {block round margin buffer_cell report} {
   return $edits
 }
 
-proc electrical_repair {block rounds margin buffer_cell path} {
+proc electrical_repair {rounds margin buffer_cell path} {
   set report [open $path w]
   set ::electrical_buffers 0
   set ::electrical_buffered [dict create]
@@ -163,7 +162,7 @@ proc electrical_repair {block rounds margin buffer_cell path} {
   set edits 1
   while {$edits > 0 && $round < $rounds} {
     incr round
-    set edits [electrical_round $block $round $margin $buffer_cell $report]
+    set edits [electrical_round $round $margin $buffer_cell $report]
     puts "electrical repair round $round: $edits edits"
   }
   set left [llength [electrical_misses]]
