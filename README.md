@@ -125,7 +125,9 @@ folder does not keep; that is open.
 
 ## Release
 
-Release 1.0 is not cut: the top is not signed off. The release runs at commit a849699 (recorded in
+Release 1.0 is not cut: the top is not signed off. Every figure in this README comes from the build
+of a849699; the commits after it change documents and the ECO's argument list only, and were not
+rebuilt. The release runs at commit a849699 (recorded in
 runs/yoke_otdr_clamps_routed.rst) gave:
 
 | Level | Verdict | Open items |
