@@ -38,7 +38,13 @@ puts "capture registers moved to their SRAM pins: $moved"
 # bank pin (up to 839 um, g_bank[3].u_clamp.g_bit[36]) and those nets read up to 5.32 ns of slew
 # at the slow corner after global routing (limit 2.51 ns). Each clamp is moved beside its pin,
 # just outside the bank's edge, and legalization takes it from there.
+# A clamp's own load, a capture register or a buffer, goes beside the clamp for the same reason.
+# Left where the placer put them, u_trace_acc's capture registers stood 225 to 540 um from
+# u_bank3's clamps and 268 to 669 um from u_bank0's (global placement of a849699), and the hold
+# cells that the ECO stage added at their inputs drove that wire (1,288 fF and 8.82 ns of slew at
+# the slow corner, setup -4.623 ns, in that build's release run).
 set clamps 0
+set loads 0
 foreach bank [$block getInsts] {
   if {[[$bank getMaster] getName] ne "corr_bank"} {
     continue
@@ -58,6 +64,21 @@ foreach bank [$block getInsts] {
       set height [[$clamp getMaster] getHeight]
       $clamp setLocation $edge [expr {$y - $height / 2}]
       incr clamps
+      foreach output [$clamp getITerms] {
+        set clamped [$output getNet]
+        if {![$output isOutputSignal] || $clamped eq "NULL" || [llength [$clamped getITerms]] != 2} {
+          continue
+        }
+        foreach follower [$clamped getITerms] {
+          if {$follower eq $output} {
+            continue
+          }
+          set next [$follower getInst]
+          set next_height [[$next getMaster] getHeight]
+          $next setLocation [expr {$edge + [[$clamp getMaster] getWidth]}] [expr {$y - $next_height / 2}]
+          incr loads
+        }
+      }
     }
   }
 }
@@ -65,6 +86,7 @@ if {$clamps != 160} {
   error "expected 160 clamp inputs on the bank outputs, found $clamps"
 }
 puts "clamps moved to their bank pins: $clamps"
+puts "clamp loads moved beside their clamps: $loads"
 
 # Timing-driven placement keeps the buffers that it adds, and they join no supply on their own.
 global_connect
