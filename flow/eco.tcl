@@ -14,6 +14,11 @@ set_dont_use $::env(DONT_USE)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
+# ROUND NAME
+# The stage runs in rounds on its own output: eco on the routed database, then ECO_NAME=eco2 on
+# that. Each round's reports and new cells carry its name.
+set eco [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+
 # Each signal net's pins with their cells' masters and places, to find the nets that an edit
 # touched.
 proc net_pins {block} {
@@ -54,7 +59,7 @@ proc count_instances {block master} {
   return $count
 }
 
-write_scene_summary eco_before
+write_scene_summary ${eco}_before
 set slacks_before [worst_slacks]
 
 # TIMING REPAIR
@@ -75,11 +80,11 @@ global_route -start_incremental
 # Slew and capacitance come first, on the routed parasitics, by sizing each failing net's driver
 # (flow/electrical.tcl).
 set electrical_left [electrical_repair $::env(ECO_ELECTRICAL_ROUNDS) $::env(ECO_ELECTRICAL_MARGIN) \
-  $::env(ECO_ELECTRICAL_BUFFER) $reports/eco_electrical_repair.txt]
-write_scene_summary eco_electrical
+  $::env(ECO_ELECTRICAL_BUFFER) $reports/${eco}_electrical_repair.txt ${eco}_electrical]
+write_scene_summary ${eco}_electrical
 repair_timing -sequence sizeup,swap -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -match_cell_footprint
-write_scene_summary eco_repaired
+write_scene_summary ${eco}_repaired
 
 # DIODES AT MACRO INPUTS
 # A macro input whose abstract gives no gate area hides its gates from the antenna check, so its
@@ -103,7 +108,7 @@ foreach inst [$block getInsts] {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    set cell [odb::dbInst_create $block $diode eco_antenna_[incr diodes]]
+    set cell [odb::dbInst_create $block $diode ${eco}_antenna_[incr diodes]]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
@@ -153,7 +158,7 @@ foreach inst [$block getInsts] {
   }
 }
 set moves [lsort -real -decreasing -index 1 $moves]
-set moved [open $reports/eco_moves.txt w]
+set moved [open $reports/${eco}_moves.txt w]
 foreach move $moves {
   puts $moved [format "%-60s %8.1f um" {*}$move]
 }
@@ -181,7 +186,7 @@ puts "touched nets: $touched, wires destroyed here: $destroyed"
 global_route -end_incremental
 
 # DETAILED ROUTE AND ANTENNAS
-set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_args [list -output_drc $reports/${eco}_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 set round_diodes [count_instances $block $::env(ANTENNA_CELL)]
 # The bank outputs and the clamps' enable nets are do-not-touch so that no repair buffers them,
@@ -196,7 +201,7 @@ foreach net [$block getNets] {
   }
 }
 puts "do-not-touch nets open to antenna diodes: [llength $held_nets]"
-antenna_rounds $::env(ANTENNA_ROUNDS) $route_args $reports/eco_antennas.txt
+antenna_rounds $::env(ANTENNA_ROUNDS) $route_args $reports/${eco}_antennas.txt
 foreach net $held_nets {
   $net setDoNotTouch 1
 }
@@ -213,20 +218,20 @@ dict for {corner spef} [extract_corners] {
     read_spef -corner ${mode}_$corner $spef
   }
 }
-write_scene_summary eco_routed
+write_scene_summary ${eco}_routed
 set slacks_after [worst_slacks]
 
 foreach scene [sta::scenes] {
   report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {capacitance slew fanout input_pin} -digits 3 > $reports/eco_${scene}_setup.txt
+    -fields {capacitance slew fanout input_pin} -digits 3 > $reports/${eco}_${scene}_setup.txt
   report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -fields {capacitance slew fanout input_pin} -digits 3 > $reports/eco_${scene}_hold.txt
+    -fields {capacitance slew fanout input_pin} -digits 3 > $reports/${eco}_${scene}_hold.txt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
-tee -file $reports/eco_area.txt {report_design_area}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco}_electrical.txt
+tee -file $reports/${eco}_area.txt {report_design_area}
 
 # SUMMARY
-set summary [open $reports/eco_summary.txt w]
+set summary [open $reports/${eco}_summary.txt w]
 puts $summary [format "%-32s %6d" "electrical repair buffers" $::electrical_buffers]
 puts $summary [format "%-32s %6d" "electrical pins left at repair" $electrical_left]
 puts $summary [format "%-32s %6d" "hold cells added" $hold_cells]
@@ -248,4 +253,4 @@ foreach scene [sta::scenes] {
     [dict get $slacks_before $scene min] [dict get $slacks_after $scene min]]
 }
 close $summary
-puts [exec cat $reports/eco_summary.txt]
+puts [exec cat $reports/${eco}_summary.txt]

@@ -141,7 +141,7 @@ proc electrical_round {round margin buffer_cell report} {
     }
     dict set ::electrical_buffered $driver_name $round
     if {[catch {insert_buffer -buffer_cell $buffer_cell -net $net \
-        -buffer_name eco_electrical_${round}_[expr {$::electrical_buffers + 1}]} message]} {
+        -buffer_name ${::electrical_prefix}_${round}_[expr {$::electrical_buffers + 1}]} message]} {
       puts $report [format "round %d %-50s %5.2f left: the buffer was refused: %s" $round $name \
         $ratio $message]
       continue
@@ -154,8 +154,9 @@ proc electrical_round {round margin buffer_cell report} {
   return $edits
 }
 
-proc electrical_repair {rounds margin buffer_cell path} {
+proc electrical_repair {rounds margin buffer_cell path {prefix eco_electrical}} {
   set report [open $path w]
+  set ::electrical_prefix $prefix
   set ::electrical_buffers 0
   set ::electrical_buffered [dict create]
   set round 0

@@ -139,9 +139,18 @@ TOP_FINISH_ENV := ANTENNA_ROUNDS=2 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g
 TOP_ECO_ENV := ECO_MODES="func_on func_off scan_shift" SETUP_MARGIN=0.05 HOLD_MARGIN=0.08 ANTENNA_ROUNDS=2 \
   ECO_ELECTRICAL_ROUNDS=3 ECO_ELECTRICAL_MARGIN=20 ECO_ELECTRICAL_BUFFER=sg13g2_buf_8
 
-# The ECO's database is the final top. Its DEF, SPEF and GDS share its name, and the GDS, the final
-# views, the picture, the UPF check and sign-off all read them.
-TOP_FINAL_DB := $(TOP)/eco.odb
+# SECOND ECO ROUND
+# The first round's route changes what it repaired on: on a849699 its reroute doubled the wire of
+# reg_address[3]'s buffer net (0.461 to 0.938 pF), whose load it had sized up and legalization had
+# moved 66 um, and left setup at -1.833 ns in func_off and hold at -0.150 ns at the fast corner on
+# a net that its electrical repair had buffered. The same script runs again on the first round's
+# database and its extracted parasitics. It reroutes only the nets of its own edits, so its hold
+# margin is the tree's 0.05 ns.
+TOP_ECO2_ENV := ECO_NAME=eco2 HOLD_MARGIN=0.05
+
+# The second ECO round's database is the final top. Its DEF, SPEF and GDS share its name, and the
+# GDS, the final views, the picture, the UPF check and sign-off all read them.
+TOP_FINAL_DB := $(TOP)/eco2.odb
 TOP_FINAL := $(basename $(TOP_FINAL_DB))
 export TOP_FINAL_DB
 
@@ -203,6 +212,10 @@ $(TOP)/stamps/eco: FORCE
 	$(call stamp,flow/load.tcl flow/eco.tcl flow/electrical.tcl flow/scenes.tcl flow/route_steps.tcl flow/legalize.tcl \
 	  $(TOP_SDC),$(TOP_PLACE_ENV) \
 	  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(TOP_ECO_ENV) $(DONT_USE))
+$(TOP)/stamps/eco2: FORCE
+	$(call stamp,flow/load.tcl flow/eco.tcl flow/electrical.tcl flow/scenes.tcl flow/route_steps.tcl flow/legalize.tcl \
+	  $(TOP_SDC),$(TOP_PLACE_ENV) \
+	  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(TOP_ECO_ENV) $(TOP_ECO2_ENV) $(DONT_USE))
 $(TOP)/stamps/gds: FORCE
 	$(call stamp,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_GDS_FILES),$(PLATFORM_DIR))
 $(TOP)/stamps/finish: FORCE
@@ -267,6 +280,12 @@ $(TOP)/eco.odb: $(TOP)/routed.odb $(TOP)/routed_slow.spef $(TOP)/routed_fast.spe
 	$(TOP_ENV) $(TOP_ECO_ENV) INPUT_DB=$< SPEF_SLOW=$(TOP)/routed_slow.spef SPEF_FAST=$(TOP)/routed_fast.spef \
 	  OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/eco.def OUTPUT_SPEF=$(TOP)/eco.spef $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(TOP)/eco.log
 	cat $(TOP)/reports/eco_summary.txt
+$(TOP)/eco2.def $(TOP)/eco2.spef $(TOP)/eco2_slow.spef $(TOP)/eco2_fast.spef: $(TOP)/eco2.odb
+$(TOP)/eco2.odb: $(TOP)/eco.odb $(TOP)/eco_slow.spef $(TOP)/eco_fast.spef $(TOP)/stamps/eco2
+	$(TOP_ENV) $(TOP_ECO_ENV) $(TOP_ECO2_ENV) INPUT_DB=$< SPEF_SLOW=$(TOP)/eco_slow.spef SPEF_FAST=$(TOP)/eco_fast.spef \
+	  OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/eco2.def OUTPUT_SPEF=$(TOP)/eco2.spef $(OPENROAD_RUN) flow/eco.tcl 2>&1 \
+	  | tee $(TOP)/eco2.log
+	cat $(TOP)/reports/eco2_summary.txt
 
 # GDS
 # The kit's cells and SRAMs and the bank's own GDS are merged under the top's DEF, with the

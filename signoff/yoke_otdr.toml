@@ -5,11 +5,12 @@ design = "design.json"
 patience = 3
 
 # The routed bank's views serve the top. The early checks of the top's netlist in CI read those of
-# the placed bank (-D bank_views=build/corr_bank/views). The final top is the ECO stage's database;
-# -D top_db=routed judges the routed database that the ECO starts from.
+# the placed bank (-D bank_views=build/corr_bank/views). The final top is the second ECO round's
+# database; -D top_db=eco judges the first round's and -D top_db=routed the routed database that the
+# ECO starts from.
 [vars]
 bank_views = "build/corr_bank/final"
-top_db = "eco"
+top_db = "eco2"
 
 [files]
 synth = "build/yoke_otdr/synth.v"
