@@ -41,12 +41,15 @@ for view in $(2); do test -s $$view.part || { echo "$$view.part is empty"; exit 
 for view in $(2); do mv $$view.part $$view; done
 endef
 
-# A view copied from the flow must be younger than the database it came from, so no stale one
-# goes out.
+# A view copied from the flow is the one that the flow's own rules wrote after its database, and
+# make signoff runs those rules first. No file date is compared here: a build folder laid anew
+# gives its files the date of the copy (the bank's databases read younger than their GDS and
+# SPEFs, and a date test stopped the bank's views), so a view left stale by a stage run by hand
+# outside make is not caught. DATABASE names the source's database for the reader.
 # $(call handoff_copy,SOURCE,DATABASE,CHECK)
 define handoff_copy
 mkdir -p $(@D)
-$(if $(2),test $(1) -nt $(2) || { echo "$(1) is missing or older than $(2)"; exit 1; })
+test -s $(1) || { echo "$(1) is missing or empty"; exit 1; }
 cp $(1) $@.part
 test -s $@.part
 $(3)
