@@ -300,7 +300,18 @@ DRC counts come from routing.
      - 0
      - 529,180
 
+   * - `yoke_otdr_eco2_trial`_ (second ECO round on the final top of a849699, rerouted and extracted)
+     - yoke_otdr
+     - ECO
+     - -0.514
+     - 
+     - +0.044
+     - 
+     - 0
+     - 
+
 .. _first_synthesis: first_synthesis.rst
+.. _yoke_otdr_eco2_trial: yoke_otdr_eco2_trial.rst
 .. _yoke_otdr_clamps_routed: yoke_otdr_clamps_routed.rst
 .. _yoke_otdr_eco_electrical: yoke_otdr_eco_electrical.rst
 .. _yoke_otdr_wire_calibration: yoke_otdr_wire_calibration.rst
