@@ -3,6 +3,7 @@ source flow/scenes.tcl
 source flow/route_steps.tcl
 source flow/legalize.tcl
 source flow/electrical.tcl
+source flow/yoke_otdr/antenna_nets.tcl
 
 # SCENES
 # Each corner reads its own copy of the routed parasitics, scaled as sign-off scales them.
@@ -189,22 +190,8 @@ global_route -end_incremental
 set route_args [list -output_drc $reports/${eco}_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 set round_diodes [count_instances $block $::env(ANTENNA_CELL)]
-# The bank outputs and the clamps' enable nets are do-not-touch so that no repair buffers them,
-# and repair_antennas stops on such a net (ODB-0373 on a clamp enable net in the build of
-# 6cac9d5, whose clamps stand apart at their bank pins). A diode changes no connection, so the
-# mark is lifted for the rounds and put back after them.
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] && ![$net isSpecial]} {
-    $net setDoNotTouch 0
-    lappend held_nets $net
-  }
-}
-puts "do-not-touch nets open to antenna diodes: [llength $held_nets]"
+# Diodes may go on the do-not-touch nets (flow/yoke_otdr/antenna_nets.tcl).
 antenna_rounds $::env(ANTENNA_ROUNDS) $route_args $reports/${eco}_antennas.txt
-foreach net $held_nets {
-  $net setDoNotTouch 1
-}
 set round_diodes [expr {[count_instances $block $::env(ANTENNA_CELL)] - $round_diodes}]
 set drc_count [drt::detailed_route_num_drvs]
 set antenna_nets [ant::antenna_violation_count]

@@ -206,14 +206,16 @@ $(TOP)/stamps/route: FORCE
 	$(call stamp,flow/load.tcl flow/route.tcl flow/route_summary.tcl $(TOP_SDC),$(TOP_PLACE_ENV) \
 	  $(TOP_ROUTE_ENV) $(DONT_USE))
 $(TOP)/stamps/route_finish: FORCE
-	$(call stamp,flow/load.tcl flow/route_finish.tcl flow/route_summary.tcl flow/route_steps.tcl \
-	  $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(DONT_USE))
+	$(call stamp,flow/load.tcl flow/yoke_otdr/route_finish.tcl flow/yoke_otdr/antenna_nets.tcl flow/route_finish.tcl \
+	  flow/route_summary.tcl flow/route_steps.tcl $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(DONT_USE))
 $(TOP)/stamps/eco: FORCE
-	$(call stamp,flow/load.tcl flow/eco.tcl flow/electrical.tcl flow/scenes.tcl flow/route_steps.tcl flow/legalize.tcl \
+	$(call stamp,flow/load.tcl flow/eco.tcl flow/electrical.tcl flow/yoke_otdr/antenna_nets.tcl flow/scenes.tcl \
+	  flow/route_steps.tcl flow/legalize.tcl \
 	  $(TOP_SDC),$(TOP_PLACE_ENV) \
 	  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(TOP_ECO_ENV) $(DONT_USE))
 $(TOP)/stamps/eco2: FORCE
-	$(call stamp,flow/load.tcl flow/eco.tcl flow/electrical.tcl flow/scenes.tcl flow/route_steps.tcl flow/legalize.tcl \
+	$(call stamp,flow/load.tcl flow/eco.tcl flow/electrical.tcl flow/yoke_otdr/antenna_nets.tcl flow/scenes.tcl \
+	  flow/route_steps.tcl flow/legalize.tcl \
 	  $(TOP_SDC),$(TOP_PLACE_ENV) \
 	  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(TOP_ECO_ENV) $(TOP_ECO2_ENV) $(DONT_USE))
 $(TOP)/stamps/gds: FORCE
@@ -273,7 +275,7 @@ $(TOP)/detailed.odb: $(TOP)/grt.odb $(TOP)/stamps/route
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(TOP)/route.log
 $(TOP)/routed.odb: $(TOP)/detailed.odb $(TOP)/stamps/route_finish
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/routed.def OUTPUT_SPEF=$(TOP)/routed.spef \
-	  $(OPENROAD_RUN) flow/route_finish.tcl 2>&1 | tee $(TOP)/route_finish.log
+	  $(OPENROAD_RUN) flow/yoke_otdr/route_finish.tcl 2>&1 | tee $(TOP)/route_finish.log
 
 $(TOP)/eco.def $(TOP)/eco.spef $(TOP)/eco_slow.spef $(TOP)/eco_fast.spef: $(TOP)/eco.odb
 $(TOP)/eco.odb: $(TOP)/routed.odb $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef $(TOP)/stamps/eco
