@@ -309,8 +309,27 @@ DRC counts come from routing.
      - 
      - 0
      - 
+   * - `yoke_otdr_clamp_loads`_ (01c3831, global route after both repair rounds)
+     - yoke_otdr
+     - global route
+     - -0.274
+     - -1.2
+     - -0.675
+     - 0
+     - 
+     - 
+   * - `yoke_otdr_clamp_loads`_ (dc5bd30, routed and extracted, before the ECO)
+     - yoke_otdr
+     - detailed route
+     - -1.295
+     - -20.4
+     - -0.433
+     - 
+     - 0
+     - 
 
 .. _first_synthesis: first_synthesis.rst
+.. _yoke_otdr_clamp_loads: yoke_otdr_clamp_loads.rst
 .. _yoke_otdr_eco2_trial: yoke_otdr_eco2_trial.rst
 .. _yoke_otdr_clamps_routed: yoke_otdr_clamps_routed.rst
 .. _yoke_otdr_eco_electrical: yoke_otdr_eco_electrical.rst

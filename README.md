@@ -30,6 +30,22 @@ clocks, and ends SIGNOFF FAIL on:
 - clocks: only the stale pending row, since removed (clock slew 101.7 ps against 150 ps at
   typical, port skew within 0.5 ns).
 
+Since a849699 (runs/yoke_otdr_eco2_trial.rst, runs/yoke_otdr_clamp_loads.rst):
+
+- each clamp's single load (the capture register or a placement buffer) stands beside its clamp
+  after global placement (01c3831). In the rebuild from global placement, the global-route stage
+  ended at setup -0.274 ns and hold -0.675 ns (a849699: -1.306 and -1.991 ns), with 139 slew
+  pins left on its estimate, and the route finished with 0 violations and 0 nets over the
+  antenna ratio once repair_antennas could put diodes on do-not-touch nets (dc5bd30). Routed and
+  extracted, before the ECO, the sign-off modes read setup -1.295 ns (avg_busy into a cloned
+  clock gate's enable) and hold -0.433 ns at 599 endpoints, most of them averager SRAM inputs.
+  The ECO's first round then added 535 hold cells, which legalization moved up to 296 um, and
+  its detailed route had not converged when this README was written (66 violations after 12
+  passes). That build has no final database and no sign-off run yet;
+- a second ECO round runs the same stage on the first round's output (c2263fb). Tried on the
+  final top of a849699, it took setup from -4.623 to -0.514 ns and hold from -0.150 to +0.044 ns,
+  with 19 slew pins left against 65; it is no sign-off run.
+
 The ECO stage sizes the drivers of slew and capacitance misses on the routed parasitics since
 5210d1c (runs/yoke_otdr_eco_electrical.rst): on the routed top of 748ad94 that took setup from
 -2.343 to -0.821 ns before any timing repair. DRC passes since the grid keeps its rail stacks
@@ -86,24 +102,33 @@ rail, power, routing, antennas, the grid, crossings, structure, levels, goals an
 (slew 101.7 ps at typical, port skew 0.364 ns); `check-upf`, `check-scan` and `check-reset-x`
 pass on its final netlist and fail on their cases.
 
-Open (each with its figure in `signoff/pending` or runs/yoke_otdr_clamps_routed.rst):
-- setup -4.623 ns (`func_on`) and -1.833 ns (`func_off`), hold -0.150 ns (fast): the trace
-  accumulator's capture registers for bank 3 stand about 480 um from the clamps at the bank
-  pins, and the ECO's hold delay cells on those nets drive the wire; the capture registers are
-  to move beside their bank's clamps as the clamps moved in 45f34d8;
-- 65 slew and 21 capacitance pins at slow, 36 of them on those nets, the rest on scan-enable,
-  register-read and broadcast nets and on registers whose larger sizes are barred;
-- the ECO repairs once: what its own reroute changes stays (on 748ad94 +0.115 ns after repair,
-  -0.942 ns rerouted), and its hold cells in the full averager channels land up to 245 um away;
-- the global-route stage ends short of its own criterion for detailed routing (-1.306 ns and 81
-  slew pins on a849699's build) and make goes on regardless; the tree's nets detour round the
-  macro column at global route (hold -1.991 ns there, -0.273 ns once routed);
-- flat timing fails with the top's own paths (the same figures as its release run);
+Open (each with its figure in `signoff/pending` or the run records named):
+- setup -4.623 ns (`func_on`) and -1.833 ns (`func_off`), hold -0.150 ns (fast) on the final top
+  of a849699, whose trace-accumulator capture registers stood up to 669 um from their clamps;
+  they stand beside the clamps since 01c3831, whose build has not reached a final database
+  (runs/yoke_otdr_clamp_loads.rst);
+- 65 slew and 21 capacitance pins at slow on that top, 36 of them on those nets, the rest on
+  scan-enable, register-read and broadcast nets and on registers whose larger sizes are barred;
+  in the build of 01c3831 the scan-enable fanout buffers of the moved capture registers read up
+  to 8.03 ns on the global-route estimate, and 139 slew pins stayed after the global-route repair;
+- hold into the averager SRAMs: 599 endpoints at -0.433 ns on the routed top of 01c3831, whose
+  535 hold cells the legalizer moved up to 296 um out of the full SRAM channels, and whose ECO
+  route had 66 violations left after 12 passes when this was written; the ECO's hold cells on
+  a849699 landed up to 245 um away in the same channels;
+- setup through the enables of cloned clock gates (avg_busy into _33177__clone_1, -1.295 ns routed
+  on 01c3831, -0.254 ns after the second-round trial on a849699) and through the host's register
+  address (reg_address[3] to reg_error, -0.514 ns in that trial);
+- the global-route stage ends short of its own criterion for detailed routing (-0.274 ns and 139
+  slew pins on 01c3831's build) and make goes on regardless;
+- flat timing fails with the top's own paths (the figures of a849699's release run);
 - the recorded figures (`record`) are those of the first sign-off run; they are to be recorded
-  again from a signed-off run;
-- `check-power-sim-banks` was last run on aff7534 (8,444 s), not on this build;
+  again (`--record`) from the next whole run;
+- `check-power-sim-banks` was last run on aff7534 (8,444 s), not on a later build;
 - mutant survivors 1, 19, 29, 102 and 110 are argued unobservable, not proved
-  (runs/yoke_otdr_first_signoff.rst, runs/yoke_otdr_channels.rst).
+  (runs/yoke_otdr_first_signoff.rst, runs/yoke_otdr_channels.rst);
+- the bank-output walk is written three times (capture registers, clock preparation, diodes
+  before routing), and the ECO's move report finds again the changed cells that its count of new
+  and resized cells has already found.
 
 `check-floorplan` holds the bank's utilization and channels in CI, and fails on its case.
 
@@ -117,17 +142,17 @@ NAME_{slow,typ,fast}.lib and .spef, NAME_MODE.sdc (`func_on`, `func_off`, `scan_
 written from and a digest of each view. How to read the views is in doc/integration.rst.
 
 On the final top of a849699, `make handoff-top` wrote all thirteen top views (GDS, LEF, both
-netlists, UPF, three Liberty, three SPEF, three SDC). `make handoff` stops at the bank: each copied
-view must be younger than its database, and the restored build folder dates the bank's
-routed.odb (12-24 04:08) after the GDS, SPEF and Liberty written from it (02:51 to 02:52), so
-the bank's views and the manifest were not written. The test reads dates, which a restored build
-folder does not keep; that is open.
+netlists, UPF, three Liberty, three SPEF, three SDC). Until bc4a446 `make handoff` stopped at the
+bank, whose restored build folder dated its databases after the GDS, SPEF and Liberty written
+from them; the copy now compares no dates, and `make handoff-bank` then wrote all thirteen bank
+views. A view left stale by a stage run by hand outside make is therefore not caught.
 
 ## Release
 
-Release 1.0 is not cut: the top is not signed off. Every figure in this README comes from the build
-of a849699; the commits after it change documents and the ECO's argument list only, and were not
-rebuilt. The release runs at commit a849699 (recorded in
+Release 1.0 is not cut: the top is not signed off. Every sign-off figure in this README comes
+from the build of a849699; the build of 01c3831 to dc5bd30 is recorded up to its ECO's first
+round in runs/yoke_otdr_clamp_loads.rst, and the second ECO round's figures come from its trial
+on a849699's final top. The release runs at commit a849699 (recorded in
 runs/yoke_otdr_clamps_routed.rst) gave:
 
 | Level | Verdict | Open items |
@@ -150,7 +175,7 @@ with the flow platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `bash .ci/run` | the test command: `make ci` (function checks with coverage and mutants on both levels, the bank through global placement with its floorplan check and that check's failing case, the ECO's electrical report reader on its case, early constraint checks on both levels) |
 | `make signoff` | both levels from RTL to GDS and views, `signoff run` on the bank and then the top, and the project's own checks with their failing cases (hours) |
 | `make bank-place bank-route bank-gds bank-final-views` | corr_bank through placement, clock tree, routing (about 30 minutes on 8 threads) and GDS, with its final netlist and views |
-| `make top-place top-cts top-grt top-route top-eco top-gds top-final-views` | yoke_otdr on the routed bank's views: placement, clock tree, repair on global routes, routing with antenna rounds, the ECO stage, GDS and views |
+| `make top-place top-cts top-grt top-route top-eco top-gds top-final-views` | yoke_otdr on the routed bank's views: placement, clock tree, repair on global routes, routing with antenna rounds, the ECO stage in two rounds (eco, then eco2 on its output), GDS and views |
 | `make check-floorplan check-upf` | the floorplan and scan check of the bank, the UPF and clamp check of the routed top |
 | `make check-scan check-reset-x check-power-sim check-power-sim-banks check-flat-timing` | scan shift through every chain, four-state reset, netlist power simulation, flat timing across both levels (each has a `-case` target that must fail) |
 | `tb/run_bench.sh` | the bench's runs in Verilator, outside `signoff` |
