@@ -39,9 +39,10 @@ Since a849699 (runs/yoke_otdr_eco2_trial.rst, runs/yoke_otdr_clamp_loads.rst):
   antenna ratio once repair_antennas could put diodes on do-not-touch nets (dc5bd30). Routed and
   extracted, before the ECO, the sign-off modes read setup -1.295 ns (avg_busy into a cloned
   clock gate's enable) and hold -0.433 ns at 599 endpoints, most of them averager SRAM inputs.
-  The ECO's first round then added 535 hold cells, which legalization moved up to 296 um, and
-  its detailed route had not converged when this README was written (66 violations after 12
-  passes). That build has no final database and no sign-off run yet;
+  The ECO's first round then added 535 hold cells, which legalization moved up to 296 um; its
+  detailed route took 1 h 36 min to reach 0 violations, and the reroute of its first antenna
+  round still had 36 when the stage was stopped at 08:29. That build has no final database and
+  no sign-off run;
 - a second ECO round runs the same stage on the first round's output (c2263fb). Tried on the
   final top of a849699, it took setup from -4.623 to -0.514 ns and hold from -0.150 to +0.044 ns,
   with 19 slew pins left against 65; it is no sign-off run.
@@ -113,7 +114,8 @@ Open (each with its figure in `signoff/pending` or the run records named):
   to 8.03 ns on the global-route estimate, and 139 slew pins stayed after the global-route repair;
 - hold into the averager SRAMs: 599 endpoints at -0.433 ns on the routed top of 01c3831, whose
   535 hold cells the legalizer moved up to 296 um out of the full SRAM channels, and whose ECO
-  route had 66 violations left after 12 passes when this was written; the ECO's hold cells on
+  was stopped in its first antenna round's reroute (36 violations left); the worst hold path
+  there is a gated branch arriving 0.73 ns after the register tree; the ECO's hold cells on
   a849699 landed up to 245 um away in the same channels;
 - setup through the enables of cloned clock gates (avg_busy into _33177__clone_1, -1.295 ns routed
   on 01c3831, -0.254 ns after the second-round trial on a849699) and through the host's register
