@@ -208,15 +208,14 @@ $(TOP)/stamps/route: FORCE
 $(TOP)/stamps/route_finish: FORCE
 	$(call stamp,flow/load.tcl flow/yoke_otdr/route_finish.tcl flow/yoke_otdr/antenna_nets.tcl flow/route_finish.tcl \
 	  flow/route_summary.tcl flow/route_steps.tcl $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(DONT_USE))
+# Both ECO rounds run the same scripts.
+TOP_ECO_FILES := flow/load.tcl flow/eco.tcl flow/electrical.tcl flow/yoke_otdr/antenna_nets.tcl flow/scenes.tcl \
+  flow/route_steps.tcl flow/legalize.tcl $(TOP_SDC)
 $(TOP)/stamps/eco: FORCE
-	$(call stamp,flow/load.tcl flow/eco.tcl flow/electrical.tcl flow/yoke_otdr/antenna_nets.tcl flow/scenes.tcl \
-	  flow/route_steps.tcl flow/legalize.tcl \
-	  $(TOP_SDC),$(TOP_PLACE_ENV) \
+	$(call stamp,$(TOP_ECO_FILES),$(TOP_PLACE_ENV) \
 	  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(TOP_ECO_ENV) $(DONT_USE))
 $(TOP)/stamps/eco2: FORCE
-	$(call stamp,flow/load.tcl flow/eco.tcl flow/electrical.tcl flow/yoke_otdr/antenna_nets.tcl flow/scenes.tcl \
-	  flow/route_steps.tcl flow/legalize.tcl \
-	  $(TOP_SDC),$(TOP_PLACE_ENV) \
+	$(call stamp,$(TOP_ECO_FILES),$(TOP_PLACE_ENV) \
 	  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(TOP_ECO_ENV) $(TOP_ECO2_ENV) $(DONT_USE))
 $(TOP)/stamps/gds: FORCE
 	$(call stamp,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_GDS_FILES),$(PLATFORM_DIR))
