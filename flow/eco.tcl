@@ -81,7 +81,8 @@ global_route -start_incremental
 # Slew and capacitance come first, on the routed parasitics, by sizing each failing net's driver
 # (flow/electrical.tcl).
 set electrical_left [electrical_repair $::env(ECO_ELECTRICAL_ROUNDS) $::env(ECO_ELECTRICAL_MARGIN) \
-  $::env(ECO_ELECTRICAL_BUFFER) $reports/${eco}_electrical_repair.txt ${eco}_electrical]
+  $::env(ECO_ELECTRICAL_BUFFER) $reports/${eco}_electrical_repair.txt ${eco}_electrical \
+  $::env(ECO_ELECTRICAL_FAR)]
 write_scene_summary ${eco}_electrical
 repair_timing -sequence sizeup,swap -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -match_cell_footprint

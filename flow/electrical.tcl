@@ -7,6 +7,15 @@
 # margin. A driver that cannot grow (a register whose larger sizes are barred, a macro, a port, a
 # cell at its largest size) gets one buffer beside it that takes all of the net's loads.
 # Clock nets and do-not-touch nets are left alone and listed.
+#
+# A macro input's slew limit is its own (0.595 ns on the SRAMs at slow, against 2.5 ns on the
+# kit's cells), and a wire that runs round a macro to reach it misses that limit however strong
+# its driver: on the final top of ef83869 the write-data net of A_DIN[23] on averager SRAM 3 was
+# sized to sg13g2_buf_16 in one round and buffered beside that driver in the next, and still read
+# 0.621 ns over 860 um of wire from above the macro. So a net with a slew miss at a macro input
+# that lies farther than far_um from its driver gets a buffer among the loads instead: it takes
+# that macro's inputs on the net and stands at their centre, and legalization moves it into the
+# nearest free row of the macro's channel.
 
 # Pins over their slew or capacitance limit in any scene, read from report_check_types. Every
 # line of the report must be a header, a rule or a pin line, or the procedure fails.
@@ -46,10 +55,11 @@ proc cell_family {master} {
 }
 
 # One round: each net with a miss gets its driver sized, or a buffer. Returns the count of edits.
-proc electrical_round {round margin buffer_cell report} {
+proc electrical_round {round margin buffer_cell report far_um} {
   set dont_use $::env(DONT_USE)
   set ratios [dict create]
   set nets [dict create]
+  set macro_misses [dict create]
   foreach miss [electrical_misses] {
     lassign $miss kind pin limit value
     set sta_pin [get_pins -quiet $pin]
@@ -65,6 +75,11 @@ proc electrical_round {round margin buffer_cell report} {
     }
     set name [get_full_name $net]
     set ratio [expr {$value / $limit}]
+    if {$kind eq "slew" && [get_property $sta_pin direction] eq "input"
+        && ![catch {get_cells -of_objects $sta_pin} sta_cell] && $sta_cell ne ""
+        && [[[sta::sta_to_db_inst $sta_cell] getMaster] isBlock]} {
+      dict lappend macro_misses $name $sta_pin
+    }
     if {![dict exists $ratios $name] || [dict get $ratios $name] < $ratio} {
       dict set ratios $name $ratio
       dict set nets $name $net
@@ -86,6 +101,12 @@ proc electrical_round {round margin buffer_cell report} {
         set sta_inst [get_cells -of_objects $pin]
         set driver [sta::sta_to_db_inst $sta_inst]
       }
+    }
+    if {$driver ne "" && [dict exists $macro_misses $name]
+        && [load_buffer $round $name $ratio $net $driver [dict get $macro_misses $name] $buffer_cell \
+          $far_um $report]} {
+      incr edits
+      continue
     }
     set need [expr {$ratio / (1.0 - $margin / 100.0)}]
     set target ""
@@ -154,16 +175,76 @@ proc electrical_round {round margin buffer_cell report} {
   return $edits
 }
 
-proc electrical_repair {rounds margin buffer_cell path {prefix eco_electrical}} {
+# A buffer among a net's macro loads, for slew misses at macro inputs farther than far_um from
+# the driver. It takes every input pin of the failing macros on the net and stands at their
+# centre. Returns 1 when the net is handled (buffered now, or in an earlier round and left to be
+# judged after extraction), 0 when the driver is near enough to be sized.
+proc load_buffer {round name ratio net driver miss_pins buffer_cell far_um report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set far 0
+  set macros {}
+  foreach pin $miss_pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      error "electrical repair: macro pin [get_full_name $pin] has no place"
+    }
+    if {abs($x / double($dbu) - $driver_x) + abs($y / double($dbu) - $driver_y) > $far_um} {
+      set far 1
+    }
+    lappend macros [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+  if {!$far} {
+    return 0
+  }
+  if {[dict exists $::electrical_load_buffered $name]} {
+    puts $report [format "round %d %-50s %5.2f left: buffered at its macro loads in round %d, judged after extraction" \
+      $round $name $ratio [dict get $::electrical_load_buffered $name]]
+    return 1
+  }
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getIoType] ne "INPUT" || [lsearch -exact $macros [$iterm getInst]] < 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads $pin
+    set sum_x [expr {$sum_x + $x / double($dbu)}]
+    set sum_y [expr {$sum_y + $y / double($dbu)}]
+  }
+  set count [llength $loads]
+  set location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set buffer_name ${::electrical_prefix}_${round}_load_[expr {$::electrical_buffers + 1}]
+  if {[catch {insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location $location \
+      -buffer_name $buffer_name} message]} {
+    puts $report [format "round %d %-50s %5.2f left: the load buffer was refused: %s" $round $name \
+      $ratio $message]
+    return 1
+  }
+  dict set ::electrical_load_buffered $name $round
+  incr ::electrical_buffers
+  puts $report [format "round %d %-50s %5.2f buffered with %s at %d macro loads, (%.1f, %.1f), %s at (%.1f, %.1f)" \
+    $round $name $ratio $buffer_cell $count {*}$location [$driver getName] $driver_x $driver_y]
+  return 1
+}
+
+proc electrical_repair {rounds margin buffer_cell path {prefix eco_electrical} {far_um 150}} {
   set report [open $path w]
   set ::electrical_prefix $prefix
   set ::electrical_buffers 0
   set ::electrical_buffered [dict create]
+  set ::electrical_load_buffered [dict create]
   set round 0
   set edits 1
   while {$edits > 0 && $round < $rounds} {
     incr round
-    set edits [electrical_round $round $margin $buffer_cell $report]
+    set edits [electrical_round $round $margin $buffer_cell $report $far_um]
     puts "electrical repair round $round: $edits edits"
   }
   set left [llength [electrical_misses]]

@@ -140,9 +140,12 @@ TOP_FINISH_ENV := ANTENNA_ROUNDS=2 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g
 # sizing alone and keeps the tree's margin. That run took no antenna round after its own route and
 # left 191 nets over the ratio, so the ECO takes two rounds, as the route does. Slew and
 # capacitance misses on the routed parasitics are sized away first, to 20% under the limit, in up
-# to three rounds; a driver that cannot grow gets an sg13g2_buf_8 (flow/electrical.tcl).
+# to three rounds; a driver that cannot grow gets an sg13g2_buf_8 (flow/electrical.tcl). A slew
+# miss at a macro input more than 150 um from its driver gets the buffer beside the macro's pins
+# instead: on ef83869 the write data of averager SRAM 3 came from above the macro, and 860 um of
+# wire round it kept A_DIN[23] at 0.621 ns against 0.595 after two rounds had sized its driver.
 TOP_ECO_ENV := ECO_MODES="func_on func_off scan_shift" SETUP_MARGIN=0.05 HOLD_MARGIN=0.08 ANTENNA_ROUNDS=2 \
-  ECO_ELECTRICAL_ROUNDS=3 ECO_ELECTRICAL_MARGIN=20 ECO_ELECTRICAL_BUFFER=sg13g2_buf_8
+  ECO_ELECTRICAL_ROUNDS=3 ECO_ELECTRICAL_MARGIN=20 ECO_ELECTRICAL_BUFFER=sg13g2_buf_8 ECO_ELECTRICAL_FAR=150
 
 # SECOND ECO ROUND
 # The first round's route changes what it repaired on: on a849699 its reroute doubled the wire of
