@@ -160,7 +160,7 @@ $(BANK)/klayout.lyt: $(BANK)/stamps/gds
 	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEF) --reference-dir $(BANK) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
 
-$(BANK)/routed.gds: $(BANK)/routed.def $(BANK)/klayout.lyt
+$(BANK)/routed.gds: $(BANK)/routed.def $(BANK)/routed.odb $(BANK)/klayout.lyt
 	$(KLAYOUT) -zz -rd design_name=corr_bank -rd in_def=$< -rd in_files=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(BANK)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BANK)/gds.log

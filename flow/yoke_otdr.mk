@@ -307,12 +307,15 @@ $(TOP)/klayout.lyt: $(TOP)/stamps/gds
 	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
 	  $(BANK_VIEWS)/corr_bank.lef --reference-dir $(TOP) --map-files $(PLATFORM_DIR)/sg13g2.map
 
+# The DEF comes with the database from a rule of its own, so the GDS names the database too:
+# make does not see the DEF change when only the database's recipe wrote it.
+#
 # The kit's SRAM GDS holds eight empty cells of its bit-cell kit, as shipped, and the DEF's placement
 # blockages have no layer. The merge reports both, and anything else it reports fails the stage
 # before the GDS takes its name.
 GDS_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_.*
 GDS_KNOWN := LEF Cell 'RM_IHPSG13_1P_BITKIT_16x2_[A-Za-z_]+' ignored. Matches GDS_ALLOW_EMPTY|No mapping for purpose 'BLOCKAGE'
-$(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP)/klayout.lyt build/corr_bank/routed.gds
+$(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP_FINAL_DB) $(TOP)/klayout.lyt build/corr_bank/routed.gds
 	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(KLAYOUT) -zz -rd design_name=yoke_otdr -rd in_def=$< \
 	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/klayout.lyt \
 	  -rd out_file=$(TOP)/streamed.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/gds.log
