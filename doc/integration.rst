@@ -8,9 +8,9 @@ correlator banks inside are on ``VDD_COR``, which the board switches off between
 nine SRAMs included, is on ``VDD_AON``.
 
 The ports and registers are specified in *Yoke-OTDR interface* and the design in *Yoke-OTDR specification*. These
-notes give what placing and powering the block needs. The block is not signed off yet. Power and IR figures below
-come from the whole recorded sign-off run of the top on the build of commit ef83869 (run record *The top's clock tree
-built region by region*); other measured figures name their build and stand until a later run replaces them.
+notes give what placing and powering the block needs. Both levels sign off in release 1.0, built by ``make signoff``
+from a clean checkout of commit 43d8eee (run record *Release 1.0*). Power and IR figures below come from that build's
+sign-off run of the top; other measured figures name their build.
 
 Outline and notch
 -----------------
@@ -82,7 +82,7 @@ chip's own ``VDD_COR`` pads and switched by the board. ``VDD_AON`` and ``VSS`` a
      - 10 x 8
      - y = 0, x = 1,297.76, 1,505.28, 1,712.80, 1,920.32, 2,127.84, 2,335.36
 
-The current of each rail follows from the sign-off power at the workload, 72.33 mW at the typical corner, of which
+The current of each rail follows from the sign-off power at the workload, 72.34 mW at the typical corner, of which
 the four banks draw 10.21 mW each. How a rail's current divides between its taps was not measured, so the per-tap
 figure is the mean.
 
@@ -138,7 +138,7 @@ to the taps is in none of these figures.
      - 1.17%
    * - ``VDD_AON``
      - none
-     - 0.284%
+     - 0.283%
      - 0.35%
      - 1.65%
 
@@ -187,8 +187,8 @@ If ``cor_pwr_good`` falls while the banks are on, its low level closes the clamp
 bounds that path at 8 ns, so the clamps are closed before the rail may go. The block then sets ``ERR.POWER_LOST``,
 aborts a correlation in progress, sets ``TRACE_INVALID`` and powers down.
 
-The netlist simulation with ``VDD_COR`` off and every bank output unknown passes on the final top netlist of commit
-7ec73fb, with the banks from their RTL and with the banks as their final netlist. No ``VDD_AON`` flop goes unknown,
+The netlist simulation with ``VDD_COR`` off and every bank output unknown passes on the final top netlist of release 1.0
+(commit 43d8eee), with the banks from their RTL and with the banks as their final netlist. No ``VDD_AON`` flop goes unknown,
 the first trace after power-up matches the model in all 2,048 bins, and a loss of power-good in mid-drain leaves the
 undrained bins unchanged.
 
@@ -309,9 +309,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final databases, ``corr_bank`` for reference and
-``yoke_otdr`` for placement, with a manifest that names the commit and a digest of each view. On the build of
-commit ef83869, ``make handoff`` wrote all thirteen views of each level and the manifest, after the top's recorded
-sign-off run. The copy compares no dates, so a view left stale by a stage run outside make is not caught.
+``yoke_otdr`` for placement, with a manifest that names the commit and a digest of each view. In the release build
+(commit 43d8eee), ``make handoff`` wrote all thirteen views of each level and the manifest after both sign-off runs. The copy compares no dates, so a view left stale by a stage run outside make is not caught.
 
 .. list-table::
    :header-rows: 1

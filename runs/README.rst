@@ -354,8 +354,37 @@ DRC counts come from routing.
      - 
      - 0
      - 520,259
+   * - `yoke_otdr_macro_slew`_ (6b5244d, ECO rerun on ef83869's routed top, ``--only slack,electrical``)
+     - yoke_otdr
+     - ECO, second round
+     - +0.016
+     - 0
+     - +0.076
+     - 
+     - 0
+     - 
+   * - `release_1_0`_ (43d8eee, clean checkout, ``corr_bank`` sign-off run)
+     - corr_bank
+     - sign-off
+     - +1.130
+     - 0
+     - +0.055
+     - 
+     - 0
+     - 359,904
+   * - `release_1_0`_ (43d8eee, clean checkout, ``yoke_otdr`` sign-off run)
+     - yoke_otdr
+     - sign-off
+     - +0.016
+     - 0
+     - +0.076
+     - 
+     - 0
+     - 520,375
 
 .. _first_synthesis: first_synthesis.rst
+.. _yoke_otdr_macro_slew: yoke_otdr_macro_slew.rst
+.. _release_1_0: release_1_0.rst
 .. _yoke_otdr_clamp_loads: yoke_otdr_clamp_loads.rst
 .. _yoke_otdr_clock_regions: yoke_otdr_clock_regions.rst
 .. _yoke_otdr_eco2_trial: yoke_otdr_eco2_trial.rst
