@@ -54,7 +54,8 @@ Sign-off
 The bank's run within ``make signoff`` read lock as not applicable, because the locked limits were
 not beside that checkout when it ran; they were from 17:30 on, and lock passed in the top's runs and
 in both release runs. A ``--record`` run of the top on the same build (its own ``--out``, started
-at 18:40 beside the release run) wrote runs/signoff.csv.
+at 18:40 beside the release run, ended 19:27 with ``SIGNOFF PASS yoke_otdr: 30 passed``) wrote
+runs/signoff.csv.
 
 Figures of the top's sign-off run:
 
