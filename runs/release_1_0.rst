@@ -23,15 +23,17 @@ the release's databases comes from 43d8eee.
 =======================================  =====================================
 step                                     ended
 =======================================  =====================================
-bank sign-off run (within make signoff)  16:58 (PASS, 28 passed)
+bank sign-off run, again in              before 17:38 (PASS, 28 passed)
+make signoff
 ECO rounds, GDS and final views          17:38
 netlist checks, 4 at a time              from 17:38 (bank netlist simulation
-                                         running at 19:05)
+                                         until 20:02)
 top sign-off run (within make signoff)   18:17 (PASS, 31 passed)
 flat timing and its cases                18:31
 ``make handoff``                         18:34 (views up to date, manifest
                                          names 43d8eee)
-``make signoff``                         running at 19:05
+``make signoff``                         20:02 (exit status 0, 5 h 11 min after
+                                         the build began)
 =======================================  =====================================
 
 The ECO rounds gave the same figures as the rerun on ef83869's routed top
@@ -86,8 +88,9 @@ All in the release build, each with its failing case where it has one::
   electrical case: the reader stopped on the bad line
   FLAT TIMING PASS                  (every mode at slow and fast; setup +0.016 ns, hold +0.031 ns slow,
                                      +0.055 ns fast; both cases failed as they must)
-  check-power-sim-banks             (running at 19:05; on the same netlists in the ECO rerun's build:
-                                     POWER SIM PASS, 15:57 to 18:17)
+  POWER SIM PASS                    (banks as their final netlist, 17:38 to 20:02, 8,622 s:
+                                     2048 of 2048 first-trace bins match the model; 3928 VDD_AON
+                                     state cells watched, 0 went unknown)
 
 Not run or left out
 -------------------
@@ -97,3 +100,5 @@ Not run or left out
 - The RTL comparison held ``scan_en`` and ``test_mode`` at 0, and 16 of 13,313 compare points rest
   on 20,000 random cycles rather than a proof (the check's notes).
 - Power comes from a run without cell delays, so glitch power is left out.
+- The bank netlist simulation ran once more on the same two netlists in the build of the ECO rerun
+  (15:57 to 18:17, 8,410 s), also passing.

@@ -9,13 +9,13 @@ corner, ``u_averager.g_macro[3].u_sram.u_macro/A_DIN[23]``: 0.621 ns against the
 0.595 ns at slow (0.501 against 0.476 at typical, 0.414 against 0.380 at fast). Its net
 (net12753) also feeds A_DIN[47]. A probe of the routed database gave the pins:
 
-=====================================================  =========  ================
-pin                                                    x, y (um)  cell
-=====================================================  =========  ================
-wire12777/X (driver)                                   2088, 1654 sg13g2_buf_8
-u_averager.g_macro[3].u_sram.u_macro/A_DIN[47]         2017, 1427 SRAM 512x64
-u_averager.g_macro[3].u_sram.u_macro/A_DIN[23]         1678, 1427 SRAM 512x64
-=====================================================  =========  ================
+=====================================================  ===========  ================
+pin                                                    x, y (um)    cell
+=====================================================  ===========  ================
+wire12777/X (driver)                                   2088, 1654   sg13g2_buf_8
+u_averager.g_macro[3].u_sram.u_macro/A_DIN[47]         2017, 1427   SRAM 512x64
+u_averager.g_macro[3].u_sram.u_macro/A_DIN[23]         1678, 1427   SRAM 512x64
+=====================================================  ===========  ================
 
 SRAM 3 spans y = 1,427 to 1,618 um with its pins on the bottom edge, so the wire buffer that the
 global-route repair put above the macro reaches its two loads only round the macro's right side,

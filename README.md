@@ -87,11 +87,11 @@ make, and the IHP SG13G2 kit in `$PDK_ROOT` with the flow platform files in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` (function checks with coverage and mutants on both levels, the bank through global placement with its floorplan check and that check's failing case, the ECO's electrical report reader on its case, early constraint checks on both levels) |
-| `make -j2 signoff THREADS=10` | both levels from RTL to GDS and views, `signoff run` on the bank and then the top, `make handoff`, and the project's own checks with their failing cases; with `-j2` the netlist checks (`CHECK_JOBS` at a time) run beside the sign-off runs. The release build took 2 h 06 min to the top's routed database, 3 h 40 min to the end of flat timing, and more for the bank netlist simulation, which runs about 2 h 20 min (runs/release_1_0.rst) |
+| `make -j2 signoff THREADS=10` | both levels from RTL to GDS and views, `signoff run` on the bank and then the top, `make handoff`, and the project's own checks with their failing cases; with `-j2` the netlist checks (`CHECK_JOBS` at a time) run beside the sign-off runs. The release build took 2 h 06 min to the top's routed database, 3 h 40 min to the end of flat timing, and 5 h 11 min in all, the bank netlist simulation (2 h 24 min) being last (runs/release_1_0.rst) |
 | `make bank-place bank-route bank-gds bank-final-views` | corr_bank through placement, clock tree, routing and GDS, with its final netlist and views |
 | `make top-place top-cts top-grt top-route top-eco top-gds top-final-views` | yoke_otdr on the routed bank's views: placement, clock tree, repair on global routes, routing with antenna rounds, the ECO stage in two rounds (eco, then eco2 on its output), GDS and views |
 | `make check-floorplan check-upf` | the floorplan and scan check of the bank, the UPF and clamp check of the routed top |
-| `make check-scan check-reset-x check-power-sim check-power-sim-banks check-flat-timing` | scan shift through every chain, four-state reset, netlist power simulation (with the banks from RTL, and as their final netlist, about 2 h 20 min), flat timing across both levels (each has a `-case` target that must fail) |
+| `make check-scan check-reset-x check-power-sim check-power-sim-banks check-flat-timing` | scan shift through every chain, four-state reset, netlist power simulation (with the banks from RTL, and as their final netlist, about 2 h 24 min), flat timing across both levels (each has a `-case` target that must fail) |
 | `tb/run_bench.sh` | the bench's runs in Verilator, outside `signoff` |
 
 The averager SRAMs are `RM_IHPSG13_1P_512x64_c2_bm_bist`, of which 48 bits are used, because the kit
@@ -132,9 +132,9 @@ release comes from 43d8eee.
 
 Own checks in the release build: `check-reset-x`, `check-floorplan`, `check-scan`, `check-upf`,
 `check-power-sim` and `check-flat-timing` pass and each fails on its case, `check-electrical-case`
-passes. `check-power-sim-banks` (the banks as their final netlist) passed on the same two
-netlists in the build of the ECO rerun (15:57 to 18:17, 8,410 s); in the release build it started at
-17:38.
+passes, and `check-power-sim-banks` (the banks as their final netlist) passes in 8,622 s (17:38 to
+20:02), every first-trace bin matching the model and no `VDD_AON` state cell going unknown.
+`make signoff` ended at 20:02 with exit status 0, 5 h 11 min after the build began.
 
 Later commits change records and documents only. The hand-off views of the release build are listed
 in build/handoff/manifest.txt under commit 43d8eee.
