@@ -145,7 +145,7 @@ $(BANK)/views/corr_bank_%.lib: $(BANK)/placed.odb $(BANK)/stamps/views
 $(BANK)/cts.odb: $(BANK)/placed.odb $(BANK)/stamps/cts
 	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(BANK)/cts.log
 
-$(BANK)/routed.def $(BANK)/routed.spef $(BANK)/routed_slow.spef $(BANK)/routed_fast.spef: $(BANK)/routed.odb
+$(BANK)/routed.def $(BANK)/routed.spef $(BANK)/routed_slow.spef $(BANK)/routed_fast.spef: $(BANK)/routed.odb ;
 $(BANK)/detailed.odb: $(BANK)/cts.odb $(BANK)/stamps/route
 	$(BANK_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(BANK)/route.log
 $(BANK)/routed.odb: $(BANK)/detailed.odb $(BANK)/stamps/route_finish
@@ -160,7 +160,7 @@ $(BANK)/klayout.lyt: $(BANK)/stamps/gds
 	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEF) --reference-dir $(BANK) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
 
-$(BANK)/routed.gds: $(BANK)/routed.def $(BANK)/routed.odb $(BANK)/klayout.lyt
+$(BANK)/routed.gds: $(BANK)/routed.def $(BANK)/klayout.lyt
 	$(KLAYOUT) -zz -rd design_name=corr_bank -rd in_def=$< -rd in_files=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(BANK)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BANK)/gds.log

@@ -276,7 +276,10 @@ $(TOP)/reports/routed.png: $(TOP_FINAL_DB) flow/yoke_otdr/picture.py
 $(TOP)/cts.odb: $(TOP)/placed.odb $(TOP)/stamps/cts
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(TOP)/cts.log
 
-$(TOP)/routed.def $(TOP)/routed.spef $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef: $(TOP)/routed.odb
+# A database's recipe also writes its DEF and SPEF. Their rules have an empty recipe, so that make
+# reads their dates again once the database is built; without one it kept the old dates, and after
+# an ECO rerun the GDS was not streamed again.
+$(TOP)/routed.def $(TOP)/routed.spef $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef: $(TOP)/routed.odb ;
 $(TOP)/grt.odb: $(TOP)/cts.odb $(TOP)/stamps/grt
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/yoke_otdr/global_route.tcl 2>&1 | tee $(TOP)/grt.log
 $(TOP)/detailed.odb: $(TOP)/grt.odb $(TOP)/stamps/route
@@ -285,12 +288,12 @@ $(TOP)/routed.odb: $(TOP)/detailed.odb $(TOP)/stamps/route_finish
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/routed.def OUTPUT_SPEF=$(TOP)/routed.spef \
 	  $(OPENROAD_RUN) flow/yoke_otdr/route_finish.tcl 2>&1 | tee $(TOP)/route_finish.log
 
-$(TOP)/eco.def $(TOP)/eco.spef $(TOP)/eco_slow.spef $(TOP)/eco_fast.spef: $(TOP)/eco.odb
+$(TOP)/eco.def $(TOP)/eco.spef $(TOP)/eco_slow.spef $(TOP)/eco_fast.spef: $(TOP)/eco.odb ;
 $(TOP)/eco.odb: $(TOP)/routed.odb $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef $(TOP)/stamps/eco
 	$(TOP_ENV) $(TOP_ECO_ENV) INPUT_DB=$< SPEF_SLOW=$(TOP)/routed_slow.spef SPEF_FAST=$(TOP)/routed_fast.spef \
 	  OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/eco.def OUTPUT_SPEF=$(TOP)/eco.spef $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(TOP)/eco.log
 	cat $(TOP)/reports/eco_summary.txt
-$(TOP)/eco2.def $(TOP)/eco2.spef $(TOP)/eco2_slow.spef $(TOP)/eco2_fast.spef: $(TOP)/eco2.odb
+$(TOP)/eco2.def $(TOP)/eco2.spef $(TOP)/eco2_slow.spef $(TOP)/eco2_fast.spef: $(TOP)/eco2.odb ;
 $(TOP)/eco2.odb: $(TOP)/eco.odb $(TOP)/eco_slow.spef $(TOP)/eco_fast.spef $(TOP)/stamps/eco2
 	$(TOP_ENV) $(TOP_ECO_ENV) $(TOP_ECO2_ENV) INPUT_DB=$< SPEF_SLOW=$(TOP)/eco_slow.spef SPEF_FAST=$(TOP)/eco_fast.spef \
 	  OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/eco2.def OUTPUT_SPEF=$(TOP)/eco2.spef $(OPENROAD_RUN) flow/eco.tcl 2>&1 \
@@ -307,15 +310,12 @@ $(TOP)/klayout.lyt: $(TOP)/stamps/gds
 	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
 	  $(BANK_VIEWS)/corr_bank.lef --reference-dir $(TOP) --map-files $(PLATFORM_DIR)/sg13g2.map
 
-# The DEF comes with the database from a rule of its own, so the GDS names the database too:
-# make does not see the DEF change when only the database's recipe wrote it.
-#
 # The kit's SRAM GDS holds eight empty cells of its bit-cell kit, as shipped, and the DEF's placement
 # blockages have no layer. The merge reports both, and anything else it reports fails the stage
 # before the GDS takes its name.
 GDS_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_.*
 GDS_KNOWN := LEF Cell 'RM_IHPSG13_1P_BITKIT_16x2_[A-Za-z_]+' ignored. Matches GDS_ALLOW_EMPTY|No mapping for purpose 'BLOCKAGE'
-$(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP_FINAL_DB) $(TOP)/klayout.lyt build/corr_bank/routed.gds
+$(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP)/klayout.lyt build/corr_bank/routed.gds
 	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(KLAYOUT) -zz -rd design_name=yoke_otdr -rd in_def=$< \
 	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/klayout.lyt \
 	  -rd out_file=$(TOP)/streamed.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/gds.log
