@@ -78,7 +78,8 @@ The first whole recorded run on that database (16:00 to 16:40, stopped) failed D
 
 The GDS was still the one of 13:25. The DEF comes from the database's recipe under a rule of its
 own, and make did not see it change, so ``make top-gds`` did not stream it again. Both GDS rules now
-name the database as well (43d8eee). With that rule make streamed the bank's GDS again too, since
+name the database as well (43d8eee); since 93e9a0d the DEF and SPEF rules have an empty recipe
+instead, so that make reads their dates again for every reader. With that rule make streamed the bank's GDS again too, since
 its database was newer than its GDS, and the repeated run (16:41 to 17:09, stopped) read LVS as an
 error::
 

@@ -136,7 +136,8 @@ passes, and `check-power-sim-banks` (the banks as their final netlist) passes in
 20:02), every first-trace bin matching the model and no `VDD_AON` state cell going unknown.
 `make signoff` ended at 20:02 with exit status 0, 5 h 11 min after the build began.
 
-Later commits change records and documents only. The hand-off views of the release build are listed
+Later commits change records and documents, and how make dates a database's DEF and SPEF
+(93e9a0d), which changes no stage's inputs. The hand-off views of the release build are listed
 in build/handoff/manifest.txt under commit 43d8eee.
 
 ## Documents
