@@ -288,6 +288,18 @@ $(TOP)/routed.odb: $(TOP)/detailed.odb $(TOP)/stamps/route_finish
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/routed.def OUTPUT_SPEF=$(TOP)/routed.spef \
 	  $(OPENROAD_RUN) flow/yoke_otdr/route_finish.tcl 2>&1 | tee $(TOP)/route_finish.log
 
+# GLOBAL-ROUTE DETOURS
+# Reads the built databases and builds none, so a missing one fails here instead of starting the
+# flow.
+.PHONY: report-grt-detours
+report-grt-detours:
+	test -f $(TOP)/grt.odb
+	test -f $(TOP)/routed_slow.spef
+	$(TOP_ENV) INPUT_DB=$(TOP)/grt.odb DETOUR_REPORT=$(TOP)/reports/repaired_electrical.txt \
+	  DETOUR_SPEF=$(TOP)/routed_slow.spef DETOUR_OUT=$(TOP)/reports/grt_detours.txt \
+	  $(OPENROAD_RUN) scripts/grt_detours.tcl 2>&1 | tee $(TOP)/grt_detours.log
+	cat $(TOP)/reports/grt_detours.txt
+
 $(TOP)/eco.def $(TOP)/eco.spef $(TOP)/eco_slow.spef $(TOP)/eco_fast.spef: $(TOP)/eco.odb ;
 $(TOP)/eco.odb: $(TOP)/routed.odb $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef $(TOP)/stamps/eco
 	$(TOP_ENV) $(TOP_ECO_ENV) INPUT_DB=$< SPEF_SLOW=$(TOP)/routed_slow.spef SPEF_FAST=$(TOP)/routed_fast.spef \

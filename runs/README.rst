@@ -381,10 +381,20 @@ DRC counts come from routing.
      - 
      - 0
      - 520,375
+   * - `yoke_otdr_grt_detours`_ (43d8eee, release build's global route read net by net)
+     - yoke_otdr
+     - global route
+     - -1.833
+     - -142.8
+     - -0.891
+     - 0
+     - 
+     - 
 
 .. _first_synthesis: first_synthesis.rst
 .. _yoke_otdr_macro_slew: yoke_otdr_macro_slew.rst
 .. _release_1_0: release_1_0.rst
+.. _yoke_otdr_grt_detours: yoke_otdr_grt_detours.rst
 .. _yoke_otdr_clamp_loads: yoke_otdr_clamp_loads.rst
 .. _yoke_otdr_clock_regions: yoke_otdr_clock_regions.rst
 .. _yoke_otdr_eco2_trial: yoke_otdr_eco2_trial.rst

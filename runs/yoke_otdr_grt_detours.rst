@@ -1,0 +1,44 @@
+Global-route detours at the end of the repair
+=============================================
+
+The global-route stage of the release build (43d8eee) repairs to +0.105 ns of setup on the routes
+it sees, and its last incremental reroute leaves -1.833 ns and 38 rows over a limit, which is short
+of its own criterion for detailed routing. We read the nets behind those pins, on that build's
+global-route database and its routed slow SPEF, with ``make report-grt-detours``
+(scripts/grt_detours.tcl). Nothing in the flow was changed.
+
+::
+
+    round 2 repair   final |  0 |  8 | 10 | 0 | 6 | +0.0% |  0.105 | -119.2 | 0.0 | 1 | clear_start$_DFF_PN0_/D
+    after reroute    func_on_slow     setup wns   -1.833 ns  tns   -142.766 ns
+
+Findings
+--------
+
+The 38 rows of the stage's electrical report name 37 pins on 20 nets. Every net has global-route
+guides of 3.2 to 4.5 mm for a half perimeter of 356 to 966 um. The worst setup path starts at
+u_canceller.update_q[3][7], whose net (817 um half perimeter) runs west from x = 1,994 um to
+x = 1,282 um, down to y = 1,390 um, east on Metal5 to x = 2,383 um and back to its loads at
+x = 2,216 um. That gives 606 fF and 3.744 ns of slew on the stage's estimate.
+
+=================================  =======  ============  ============
+nets                               count    guides (mm)   routed (fF)
+=================================  =======  ============  ============
+routed short                       10       3.3 to 4.5    93 to 210
+repair buffers up the spine        10       3.2 to 3.9    572 to 919
+=================================  =======  ============  ============
+
+- Ten nets, update_q[3][7] (186 fF) and three nets of u_bank3's clamp enable among them, are
+  routed at 93 to 210 fF. Their miss at this stage comes from the global router's detour, which
+  the detailed router does not take.
+- Ten nets between long-wire buffers (wire*) in the spine, with half perimeters of
+  356 to 586 um, are routed at 572 to 919 fF, so the detailed router detours there too.
+
+Open
+----
+
+- The stage still ends short of its criterion, and make goes on. A repair round after the last
+  reroute would see these detours, but the reroute that follows it can make new ones. No such
+  round was tried.
+- We have not read why vertical routes in the spine detour (its congestion map was not read for
+  these nets).
