@@ -3,9 +3,9 @@ Global-route detours at the end of the repair
 
 The global-route stage of the release build (43d8eee) repairs to +0.105 ns of setup on the routes
 it sees, and its last incremental reroute leaves -1.833 ns and 38 rows over a limit, which is short
-of its own criterion for detailed routing. We read the nets behind those pins, on that build's
-global-route database and its routed slow SPEF, with ``make report-grt-detours``
-(scripts/grt_detours.tcl). Nothing in the flow was changed.
+of its own criterion for detailed routing. We read the nets behind those pins with scripts/grt_detours.tcl
+on that build's global-route database and routed slow SPEF, and ``make report-grt-detours`` on a
+build of the same stage inputs gave the same table. Nothing in the flow was changed.
 
 ::
 
