@@ -226,7 +226,9 @@ $(TOP)/stamps/eco: FORCE
 $(TOP)/stamps/eco2: FORCE
 	$(call stamp,$(TOP_ECO_FILES),$(TOP_PLACE_ENV) \
 	  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(TOP_ECO_ENV) $(TOP_ECO2_ENV) $(DONT_USE))
-$(TOP)/stamps/gds: FORCE
+# The bank's GDS is hashed after it is built. Hashed before, on a clean build, the stamp changed on
+# the next make and the top's GDS was streamed again.
+$(TOP)/stamps/gds: $(BANK)/routed.gds FORCE
 	$(call stamp,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_GDS_FILES),$(PLATFORM_DIR))
 $(TOP)/stamps/finish: FORCE
 	$(call stamp,flow/load.tcl flow/finish.tcl $(TOP_SDC),$(TOP_PLACE_ENV))
