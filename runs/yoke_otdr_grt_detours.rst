@@ -37,8 +37,11 @@ repair buffers up the spine        10       3.2 to 3.9    572 to 919
 Open
 ----
 
-- The stage still ends short of its criterion, and make goes on. A repair round after the last
-  reroute would see these detours, but the reroute that follows it can make new ones. No such
-  round was tried.
+- The stage still ends short of its criterion, and make goes on.
+- A third round does not help. In a trial outside the flow (the stage's script with three rounds,
+  on the same tree database, 4 threads), rounds 1 and 2 gave the same figures as the release build.
+  Round 3 repaired to +0.153 ns on the routes it saw, and its reroute left -2.189 ns and 42 rows
+  over a limit. The worst path then started at u_canceller.update_q[0][8], whose net the reroute
+  had taken to 587 fF, so each reroute detours nets that the repair before it did not touch.
 - We have not read why vertical routes in the spine detour (its congestion map was not read for
   these nets).
