@@ -294,11 +294,13 @@ $(TOP)/routed.odb: $(TOP)/detailed.odb $(TOP)/stamps/route_finish
 # Reads the built databases and builds none, so a missing one fails here instead of starting the
 # flow.
 .PHONY: report-grt-detours
+SPINE_COLUMN := 1246 1406
 report-grt-detours:
 	test -f $(TOP)/grt.odb
 	test -f $(TOP)/routed_slow.spef
 	$(TOP_ENV) INPUT_DB=$(TOP)/grt.odb DETOUR_REPORT=$(TOP)/reports/repaired_electrical.txt \
 	  DETOUR_SPEF=$(TOP)/routed_slow.spef DETOUR_OUT=$(TOP)/reports/grt_detours.txt \
+	  DETOUR_COLUMN="$(SPINE_COLUMN)" \
 	  $(OPENROAD_RUN) scripts/grt_detours.tcl 2>&1 | tee $(TOP)/grt_detours.log
 	cat $(TOP)/reports/grt_detours.txt
 

@@ -34,6 +34,26 @@ repair buffers up the spine        10       3.2 to 3.9    572 to 919
 - Ten nets between long-wire buffers (wire*) in the spine, with half perimeters of
   356 to 586 um, are routed at 572 to 919 fF, so the detailed router detours there too.
 
+Vertical routes in the spine
+----------------------------
+
+The same report counts the vertical guides across the spine (x = 1,246 to 1,406 um) in each row of
+routing cells. The ten detoured spine nets span y = 1,116 to 1,699 um, where the spine is at its
+fullest. One of them, net13221 (y = 1,215 to 1,669 um beside u_bank2), leaves the spine westward on
+Metal3 through the channel above u_bank2, runs down the die's left margin on Metal2 at x = 29 um
+and comes back through the channel below u_bank2.
+
+===============  ================  ================
+y (um)           Metal2 guides     Metal4 guides
+===============  ================  ================
+1,404 to 1,656   239 to 255        277 to 309
+828 to 1,404     202 to 245        194 to 253
+1,692 to 2,232   1 to 163          0 to 102
+===============  ================  ================
+
+The spine's 160 um hold 333 tracks a layer on the 0.48 um pitch before the global router's layer
+adjustments (0.3 on Metal2, 0.1 on Metal4).
+
 Open
 ----
 
@@ -43,5 +63,5 @@ Open
   Round 3 repaired to +0.153 ns on the routes it saw, and its reroute left -2.189 ns and 42 rows
   over a limit. The worst path then started at u_canceller.update_q[0][8], whose net the reroute
   had taken to 587 fF, so each reroute detours nets that the repair before it did not touch.
-- We have not read why vertical routes in the spine detour (its congestion map was not read for
-  these nets).
+- The spine's vertical tracks were not compared with the router's own capacity per routing cell,
+  and no change to the spine's width, its layer adjustments or the nets that run up it was tried.
