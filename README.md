@@ -71,7 +71,8 @@ Open:
   and 37 pins over a limit on the release build), and make goes on; the ECO rounds close what it
   leaves. Every net behind those pins has 3.2 to 4.5 mm of global-route guides for a half
   perimeter under 1 mm. Ten of them, u_canceller.update_q[3][7] on the worst path among them, are
-  routed at 93 to 210 fF, and ten between long-wire buffers in the spine at 572 to 919 fF. A third
+  routed at 93 to 210 fF, and ten between long-wire buffers in the spine at 572 to 919 fF, at the height where the
+  spine's vertical routes are fullest. A third
   repair round, tried outside the flow, ended at -2.189 ns after its own reroute
   (runs/yoke_otdr_grt_detours.rst, `make report-grt-detours`);
 - one leaf net of the region tree in the top band (clknet_4_11__leaf_clknet_region_band_6_regs)
