@@ -69,12 +69,11 @@ Open:
   (runs/yoke_otdr_first_signoff.rst, runs/yoke_otdr_channels.rst);
 - the global-route stage ends short of its own criterion for detailed routing (-1.833 ns of setup
   and 37 pins over a limit on the release build), and make goes on; the ECO rounds close what it
-  leaves. Every net behind those pins has 3.2 to 4.5 mm of global-route guides for a half
-  perimeter under 1 mm. Ten of them, u_canceller.update_q[3][7] on the worst path among them, are
-  routed at 93 to 210 fF, and ten between long-wire buffers in the spine at 572 to 919 fF, at the height where the
-  spine's vertical routes are fullest. A third
-  repair round, tried outside the flow, ended at -2.189 ns after its own reroute
-  (runs/yoke_otdr_grt_detours.rst, `make report-grt-detours`);
+  leaves. Every net behind those pins has 3.2 to 4.5 mm of global-route guides for a half perimeter
+  under 1 mm. Ten of them, u_canceller.update_q[3][7] on the worst path among them, are routed at 93
+  to 210 fF, and ten between long-wire buffers in the spine at 572 to 919 fF, at the height where
+  the spine's vertical routes are fullest. A third repair round, tried outside the flow, ended at
+  -2.189 ns after its own reroute (runs/yoke_otdr_grt_detours.rst, `make report-grt-detours`);
 - one leaf net of the region tree in the top band (clknet_4_11__leaf_clknet_region_band_6_regs)
   runs round the notch's corner, because the notch is not yet one of the obstacles that the
   regions and branches keep clear of (runs/yoke_otdr_clock_regions.rst);
