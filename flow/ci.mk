@@ -5,12 +5,13 @@ CI_JOBS ?= 8
 .PHONY: ci ci-function ci-early
 
 # CONTINUOUS INTEGRATION
-# Function checks on both levels, the bank through global placement and stitching with its
-# floorplan check and the check's failing case, the electrical repair's report reader on its
-# case, and the early constraint checks of both levels (the bank on its stitched database, the
-# top on its synthesized netlist with the placed bank's Liberty, so that paths into and out of
-# the banks are judged too).
-ci: ci-function ci-bank-gpl check-floorplan-case check-electrical-case ci-early
+# Function checks on both levels, the proofs of the top's surviving mutants and their case, the
+# bank through global placement and stitching with its floorplan check and the check's failing
+# case, the electrical repair's report reader on its case, and the early constraint checks of
+# both levels (the bank on its stitched database, the top on its synthesized netlist with the
+# placed bank's Liberty, so that paths into and out of the banks are judged too).
+ci: ci-function check-mutant-proofs check-mutant-proofs-case ci-bank-gpl check-floorplan-case \
+  check-electrical-case ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/corr_bank.toml -j $(CI_JOBS) --out $(CI_OUT)/corr_bank --only lock,design,bench,coverage,mutants

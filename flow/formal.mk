@@ -7,7 +7,7 @@ FORMAL_RTL := $(wildcard rtl/*.sv)
 # MUTANT PROOFS
 # Each surviving mutant of the top is proved unobservable in the smallest group of units that
 # masks it: the original and a mutated copy of the group side by side, every output asserted
-# equal in every cycle, by k-induction. Survivor 29 is not among them, see the run record.
+# equal in every cycle, by k-induction. Survivor 29 has no proof (Mutant proofs, Not proved).
 MUTANT_PROOFS := 1 19 102 110
 
 scope_1 := bist_scope

@@ -1,0 +1,2 @@
+// COMMON RESET
+always_comb if (init) assume (!bank_rst_n);

@@ -62,11 +62,16 @@ a stuck read bit in each macro), coverage, mutants, the constraints for `func_on
 checkout, the hand-off views and the integration notes. The own checks pass on the release build:
 `check-upf`, `check-scan`, `check-reset-x`, `check-power-sim`, `check-power-sim-banks`,
 `check-floorplan` and `check-flat-timing`, each failing on its case, and `check-electrical-case`.
-signoff/pending is empty.
+signoff/pending is empty. Four of the five mutants that survive the benches (1, 19, 102 and 110)
+are proved unobservable by k-induction on the smallest group of units that masks each
+(`make check-mutant-proofs`, in CI, with a caught mutant as its failing case), two of them under
+stated assumptions on the AHB-Lite reset rule and on the bridge's request spacing
+(runs/mutant_proofs.rst).
 
 Open:
-- mutant survivors 1, 19, 29, 102 and 110 are argued unobservable at the ports, not proved
-  (runs/yoke_otdr_first_signoff.rst, runs/yoke_otdr_channels.rst);
+- mutant survivor 29 (the code store's run flag set at a stop) is argued unobservable at the
+  ports, not proved. Its proof on the sequencer, code store, broadcast and four banks stayed
+  undecided by k-induction and by PDR in 900 s (runs/mutant_proofs.rst);
 - the global-route stage ends short of its own criterion for detailed routing (-1.833 ns of setup
   and 37 pins over a limit on the release build), and make goes on; the ECO rounds close what it
   leaves. Every net behind those pins has 3.2 to 4.5 mm of global-route guides for a half perimeter
@@ -84,19 +89,21 @@ Open:
 ## Use
 
 Required tools: `signoff` (the project's sign-off command), Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog (own netlist simulations), KLayout with its Python module, Python 3, GNU
-make, and the IHP SG13G2 kit in `$PDK_ROOT` with the flow platform files in
-`$FLOW_HOME/platforms/ihp-sg13g2`.
+Verilator, Icarus Verilog (own netlist simulations), sby with yosys-smtbmc and Yices (mutant
+proofs), KLayout with its Python module, Python 3.11 or later, GNU make, and the IHP SG13G2 kit in
+`$PDK_ROOT` with the flow platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (function checks with coverage and mutants on both levels, the bank through global placement with its floorplan check and that check's failing case, the ECO's electrical report reader on its case, early constraint checks on both levels) |
+| `bash .ci/run` | the test command: `make ci` (function checks with coverage and mutants on both levels, the proofs of four surviving mutants and their case, the bank through global placement with its floorplan check and that check's failing case, the ECO's electrical report reader on its case, early constraint checks on both levels) |
 | `make -j2 signoff THREADS=10` | both levels from RTL to GDS and views, `signoff run` on the bank and then the top, `make handoff`, and the project's own checks with their failing cases; with `-j2` the netlist checks (`CHECK_JOBS` at a time) run beside the sign-off runs. The release build took 2 h 06 min to the top's routed database, 3 h 40 min to the end of flat timing, and 5 h 11 min in all, the bank netlist simulation (2 h 24 min) being last (runs/release_1_0.rst) |
 | `make bank-place bank-route bank-gds bank-final-views` | corr_bank through placement, clock tree, routing and GDS, with its final netlist and views |
 | `make top-place top-cts top-grt top-route top-eco top-gds top-final-views` | yoke_otdr on the routed bank's views: placement, clock tree, repair on global routes, routing with antenna rounds, the ECO stage in two rounds (eco, then eco2 on its output), GDS and views |
 | `make check-floorplan check-upf` | the floorplan and scan check of the bank, the UPF and clamp check of the routed top |
 | `make check-scan check-reset-x check-power-sim check-power-sim-banks check-flat-timing` | scan shift through every chain, four-state reset, netlist power simulation (with the banks from RTL, and as their final netlist, about 2 h 24 min), flat timing across both levels (each has a `-case` target that must fail) |
 | `tb/run_bench.sh` | the bench's runs in Verilator, outside `signoff` |
+| `make check-mutant-proofs check-mutant-proofs-case` | the proofs of survivors 1, 19, 102 and 110 (about 80 s), and a caught mutant that must fail |
+| `make report-grt-detours` | global-route guide length, half perimeter and routed capacitance of each net left over a limit at the global-route stage, and the vertical guides across the spine, from a built top |
 
 The averager SRAMs are `RM_IHPSG13_1P_512x64_c2_bm_bist`, of which 48 bits are used, because the kit
 has no 512x48 macro.
