@@ -63,5 +63,9 @@ Open
   Round 3 repaired to +0.153 ns on the routes it saw, and its reroute left -2.189 ns and 42 rows
   over a limit. The worst path then started at u_canceller.update_q[0][8], whose net the reroute
   had taken to 587 fF, so each reroute detours nets that the repair before it did not touch.
+- A second trial set region adjustments over the spine (0.1 on Metal2, 0 on Metal4) after the
+  layer adjustments. The router printed 46 capacity underflows (GRT-0114) and was still removing
+  overflow after 75 iterations, so it was stopped after 31 minutes. How region adjustments combine
+  with layer adjustments in this router was not found out.
 - The spine's vertical tracks were not compared with the router's own capacity per routing cell,
-  and no change to the spine's width, its layer adjustments or the nets that run up it was tried.
+  and no change to the spine's width or to the nets that run up it was tried.
