@@ -123,13 +123,16 @@ puts "diodes added at macro inputs: $diodes"
 # comes from hold repair.
 set added [dict create]
 set resized 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![dict exists $masters_before $name]} {
     dict incr added $master
+    lappend changed $name
   } elseif {[dict get $masters_before $name] ne $master} {
     incr resized
+    lappend changed $name
   }
 }
 set hold_cells [expr {[tcl::mathop::+ 0 {*}[dict values $added]] - $diodes - $::electrical_buffers}]
@@ -148,16 +151,10 @@ legalize_changed $block $masters_before {500 500}
 # How far legalization moved the new and resized cells, the largest first.
 set dbu [$block getDefUnits]
 set moves {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  if {[dict exists $places_before $name]} {
-    lassign [dict get $places_before $name] x0 y0
-    lassign [$inst getLocation] x1 y1
-    lappend moves [list $name [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]]
-  }
+foreach name $changed {
+  lassign [dict get $places_before $name] x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  lappend moves [list $name [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]]
 }
 set moves [lsort -real -decreasing -index 1 $moves]
 set moved [open $reports/${eco}_moves.txt w]

@@ -78,7 +78,7 @@ proc electrical_round {round margin buffer_cell report far_um} {
     if {$kind eq "slew" && [get_property $sta_pin direction] eq "input"
         && ![catch {get_cells -of_objects $sta_pin} sta_cell] && $sta_cell ne ""
         && [[[sta::sta_to_db_inst $sta_cell] getMaster] isBlock]} {
-      dict lappend macro_misses $name $sta_pin
+      dict lappend macro_misses $name [list $sta_pin [sta::sta_to_db_inst $sta_cell]]
     }
     if {![dict exists $ratios $name] || [dict get $ratios $name] < $ratio} {
       dict set ratios $name $ratio
@@ -176,10 +176,10 @@ proc electrical_round {round margin buffer_cell report far_um} {
 }
 
 # A buffer among a net's macro loads, for slew misses at macro inputs farther than far_um from
-# the driver. It takes every input pin of the failing macros on the net and stands at their
+# the driver. Each miss is a pin and its macro. It takes every input pin of the failing macros on the net and stands at their
 # centre. Returns 1 when the net is handled (buffered now, or in an earlier round and left to be
 # judged after extraction), 0 when the driver is near enough to be sized.
-proc load_buffer {round name ratio net driver miss_pins buffer_cell far_um report} {
+proc load_buffer {round name ratio net driver misses buffer_cell far_um report} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set box [$driver getBBox]
@@ -187,7 +187,8 @@ proc load_buffer {round name ratio net driver miss_pins buffer_cell far_um repor
   set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set far 0
   set macros {}
-  foreach pin $miss_pins {
+  foreach miss $misses {
+    lassign $miss pin macro
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     if {!$found} {
       error "electrical repair: macro pin [get_full_name $pin] has no place"
@@ -195,7 +196,7 @@ proc load_buffer {round name ratio net driver miss_pins buffer_cell far_um repor
     if {abs($x / double($dbu) - $driver_x) + abs($y / double($dbu) - $driver_y) > $far_um} {
       set far 1
     }
-    lappend macros [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lappend macros $macro
   }
   if {!$far} {
     return 0
@@ -214,6 +215,9 @@ proc load_buffer {round name ratio net driver miss_pins buffer_cell far_um repor
       continue
     }
     lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "electrical repair: macro pin [get_full_name $pin] has no place"
+    }
     lappend loads $pin
     set sum_x [expr {$sum_x + $x / double($dbu)}]
     set sum_y [expr {$sum_y + $y / double($dbu)}]

@@ -83,8 +83,8 @@ Open:
   runs round the notch's corner, because the notch is not yet one of the obstacles that the
   regions and branches keep clear of (runs/yoke_otdr_clock_regions.rst);
 - the bank-output walk is written three times (capture registers, clock preparation, diodes
-  before routing), and the ECO's move report finds again the changed cells that its count of new
-  and resized cells has already found.
+  before routing). Merging them changes the placement, tree and global-route stages, so it waits
+  for a build that reruns them.
 
 ## Use
 
