@@ -95,7 +95,7 @@ Tidy-up of the repair scripts (a528714)
 After the release, the electrical repair passes each failing macro pin together with its macro
 instead of looking the instance up again, and fails on a load pin without a place. The ECO's move
 report walks the cells that its count of new and resized cells found instead of every cell. Both
-rounds were run again with these scripts on the routed top of the release's stage inputs
-(4 threads, 22:35 to 23:40 on 2026-12-25). The DEF of each round, without its header, and the
+rounds were run again with these scripts on the routed top of the rerun above, whose final
+netlists equal the release's (4 threads, 22:35 to 23:40 on 2026-12-25). The DEF of each round, without its header, and the
 summary, electrical repair, move and timing reports came out identical to those of the earlier
 run, including the two load buffers of the first round.
