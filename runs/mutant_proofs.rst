@@ -170,5 +170,7 @@ Limits
 - Units outside a scope are free inputs, which covers whatever they do. The bank clock gate of
   the top is left out of the scope of 19, whose bank clock is a free input.
 - In multiclock mode the clocks are free, with no ratio between them, so no frequency is assumed.
+- The scopes repeat the top's instances and their wiring by hand (tests/formal/\*_scope.sv), so a
+  change of the top's wiring is not followed by them until they are edited too.
 - The bridge request rule of 110 and the AHB rule of 102 are assumed. The first is read from
   ``otdr_cdc_bridge``, which is not in the scope of 110, and was not proved with it.
