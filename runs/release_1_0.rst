@@ -102,3 +102,40 @@ Not run or left out
 - Power comes from a run without cell delays, so glitch power is left out.
 - The bank netlist simulation ran once more on the same two netlists in the build of the ECO rerun
   (15:57 to 18:17, 8,410 s), also passing.
+
+Repeat from a clean checkout of 44da588
+---------------------------------------
+
+Because the release build moved from ca9994b to 43d8eee half way, the whole build was repeated in
+one pass from a clean clone of 44da588 (main after the release; its changes since 43d8eee are the
+DEF and SPEF rules of 93e9a0d and records), with the locked limits beside the checkout from the
+start. ``make -j2 signoff THREADS=10 CHECK_JOBS=4`` began at 20:33:57 on 2026-12-25.
+
+=======================================  =====================================
+step                                     ended
+=======================================  =====================================
+bank final views                         20:52
+bank sign-off run in make signoff        21:02 (PASS, 29 passed)
+top routed database                      22:30 (1 h 56 min)
+ECO rounds, top final views              22:58
+top sign-off run in make signoff         23:30 (PASS, 31 passed)
+``make handoff``                         23:33 (manifest names 44da588)
+flat timing and its cases                23:46
+bank netlist simulation                  PENDING
+``make signoff``                         PENDING
+=======================================  =====================================
+
+``signoff run signoff/corr_bank.toml --release`` (23:33 to 23:38, own ``--out``)::
+
+  SIGNOFF PASS corr_bank: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+``signoff run signoff/yoke_otdr.toml --release`` (23:38 to 23:54, own ``--out``)::
+
+  SIGNOFF PASS yoke_otdr: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every figure in both levels' ``report.json`` equals that of the 43d8eee build but the RTL
+simulation's run time, and both final netlists equal it byte for byte (MD5 27c0fcb7... top,
+b09adf98... bank). The own checks gave the same lines as above: ``RESET X PASS``,
+``FLOORPLAN CHECK PASS``, ``SCAN PASS``, ``UPF PASS``, ``POWER SIM PASS`` with the banks from RTL
+(1,284 s), the electrical case, and ``FLAT TIMING PASS`` in every mode (setup +0.016 ns, hold
++0.031 ns slow and +0.055 ns fast), each case failing as it must.
