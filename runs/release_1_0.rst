@@ -121,8 +121,10 @@ ECO rounds, top final views              22:58
 top sign-off run in make signoff         23:30 (PASS, 31 passed)
 ``make handoff``                         23:33 (manifest names 44da588)
 flat timing and its cases                23:46
-bank netlist simulation                  PENDING
-``make signoff``                         PENDING
+bank netlist simulation                  01:02 on 2026-12-26 (PASS, 7,406 s from
+                                         22:59)
+``make signoff``                         01:02 (exit status 0, 4 h 29 min after
+                                         the build began)
 =======================================  =====================================
 
 ``signoff run signoff/corr_bank.toml --release`` (23:33 to 23:38, own ``--out``)::
@@ -138,4 +140,7 @@ simulation's run time, and both final netlists equal it byte for byte (MD5 27c0f
 b09adf98... bank). The own checks gave the same lines as above: ``RESET X PASS``,
 ``FLOORPLAN CHECK PASS``, ``SCAN PASS``, ``UPF PASS``, ``POWER SIM PASS`` with the banks from RTL
 (1,284 s), the electrical case, and ``FLAT TIMING PASS`` in every mode (setup +0.016 ns, hold
-+0.031 ns slow and +0.055 ns fast), each case failing as it must.
++0.031 ns slow and +0.055 ns fast), each case failing as it must. The bank netlist simulation
+passed again, every first-trace bin matching the model and none of the 3,928 ``VDD_AON`` state
+cells going unknown. The locked limits were beside this checkout from the start, and lock passed
+in the sign-off runs within ``make signoff`` and in both release runs.

@@ -15,7 +15,8 @@ Both levels are signed off. Release 1.0 is commit 43d8eee: `make signoff` built 
 clean checkout, and `signoff run ... --release` gives SIGNOFF PASS for `corr_bank` (29 checks) and
 for `yoke_otdr` (31 checks), with signoff/pending empty and the project's own checks passing
 (runs/release_1_0.rst). The top meets setup by +0.016 ns and hold by +0.076 ns in sign-off, and by
-+0.016 and +0.031 ns across both levels in flat timing.
++0.016 and +0.031 ns across both levels in flat timing. A second `make signoff` from a clean
+checkout of 44da588, run in one pass, gave the same verdicts, figures and final netlists.
 
 ## Targets and results
 
@@ -96,7 +97,7 @@ proofs), KLayout with its Python module, Python 3.11 or later, GNU make, and the
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` (function checks with coverage and mutants on both levels, the proofs of four surviving mutants and their case, the bank through global placement with its floorplan check and that check's failing case, the ECO's electrical report reader on its case, early constraint checks on both levels) |
-| `make -j2 signoff THREADS=10` | both levels from RTL to GDS and views, `signoff run` on the bank and then the top, `make handoff`, and the project's own checks with their failing cases; with `-j2` the netlist checks (`CHECK_JOBS` at a time) run beside the sign-off runs. The release build took 2 h 06 min to the top's routed database, 3 h 40 min to the end of flat timing, and 5 h 11 min in all, the bank netlist simulation (2 h 24 min) being last (runs/release_1_0.rst) |
+| `make -j2 signoff THREADS=10` | both levels from RTL to GDS and views, `signoff run` on the bank and then the top, `make handoff`, and the project's own checks with their failing cases; with `-j2` the netlist checks (`CHECK_JOBS` at a time) run beside the sign-off runs. The release build took 2 h 06 min to the top's routed database, 3 h 40 min to the end of flat timing, and 5 h 11 min in all, the bank netlist simulation (2 h 24 min) being last; the repeat on 44da588 took 4 h 29 min (runs/release_1_0.rst) |
 | `make bank-place bank-route bank-gds bank-final-views` | corr_bank through placement, clock tree, routing and GDS, with its final netlist and views |
 | `make top-place top-cts top-grt top-route top-eco top-gds top-final-views` | yoke_otdr on the routed bank's views: placement, clock tree, repair on global routes, routing with antenna rounds, the ECO stage in two rounds (eco, then eco2 on its output), GDS and views |
 | `make check-floorplan check-upf` | the floorplan and scan check of the bank, the UPF and clamp check of the routed top |
@@ -147,9 +148,19 @@ passes, and `check-power-sim-banks` (the banks as their final netlist) passes in
 20:02), every first-trace bin matching the model and no `VDD_AON` state cell going unknown.
 `make signoff` ended at 20:02 with exit status 0, 5 h 11 min after the build began.
 
-Later commits change records and documents, and how make dates a database's DEF and SPEF
-(93e9a0d), which changes no stage's inputs. The hand-off views of the release build are listed
-in build/handoff/manifest.txt under commit 43d8eee.
+The build was repeated in one pass from a clean checkout of 44da588, whose changes since 43d8eee
+are how make dates a database's DEF and SPEF (93e9a0d) and records. It began at 20:34 on
+2026-12-25, and `signoff run ... --release` gave SIGNOFF PASS for `corr_bank` (29 passed, 23:33 to
+23:38) and `yoke_otdr` (31 passed, 23:38 to 23:54). Every figure and both final netlists equal
+those of the 43d8eee build, and the own checks passed again (runs/release_1_0.rst, Repeat).
+`check-power-sim-banks` passed in 7,406 s, and `make signoff` ended at 01:02 on 2026-12-26 with
+exit status 0, 4 h 29 min after it began.
+
+Commits after 44da588 add the proofs of four surviving mutants to CI (runs/mutant_proofs.rst), a
+report of the global-route stage's detours (runs/yoke_otdr_grt_detours.rst), a prerequisite that
+makes the top's GDS stamp read the bank's GDS after it is built (5a6c1ba), and a tidy-up of the
+ECO's repair scripts whose rerun of both rounds gave the same DEF and reports (a528714,
+runs/yoke_otdr_macro_slew.rst). None of them changes a database of the release.
 
 ## Documents
 
