@@ -124,7 +124,7 @@ final database into build/handoff/corr_bank/ and build/handoff/yoke_otdr/:
 | UPF | yoke_otdr.upf |
 
 build/handoff/manifest.txt names the commit that the views were written from and a digest of each
-view. In the release build the manifest names 43d8eee. How to read the views is in
+view. In the release build the manifest names 43d8eee, and in its repeat 44da588. How to read the views is in
 doc/integration.rst. The copy compares no dates, so a view left stale by a stage run by hand
 outside make is not caught.
 
