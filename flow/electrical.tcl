@@ -176,9 +176,10 @@ proc electrical_round {round margin buffer_cell report far_um} {
 }
 
 # A buffer among a net's macro loads, for slew misses at macro inputs farther than far_um from
-# the driver. Each miss is a pin and its macro. It takes every input pin of the failing macros on the net and stands at their
-# centre. Returns 1 when the net is handled (buffered now, or in an earlier round and left to be
-# judged after extraction), 0 when the driver is near enough to be sized.
+# the driver. Each miss is a pin and its macro. The buffer takes every input pin of the failing
+# macros on the net and stands at their centre. Returns 1 when the net is handled (buffered now,
+# or in an earlier round and left to be judged after extraction), 0 when the driver is near
+# enough to be sized.
 proc load_buffer {round name ratio net driver misses buffer_cell far_um report} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
