@@ -52,7 +52,8 @@ y (um)           Metal2 guides     Metal4 guides
 ===============  ================  ================
 
 The spine's 160 um hold 333 tracks a layer on the 0.48 um pitch before the global router's layer
-adjustments (0.3 on Metal2, 0.1 on Metal4).
+adjustments (0.3 on Metal2, 0.1 on Metal4). A guide of a single routing cell has no direction and is not
+counted, so the counts are lower bounds.
 
 Open
 ----
