@@ -30,7 +30,13 @@ TOP_SYNTH_ENV := SYNTH_TOP=yoke_otdr SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=c
 # The bank column sets the height: four banks of 530 um and three channels of 29.86 um (the
 # 0.42 um track pitch nearest under 30 um) give 2,209.58 um. The width and the 500 x 500 um
 # notch are the specification's outline. Left of the banks, 40.32 um hold the VDD_COR collector.
-# The spine is 160 um from the banks' pin edge to the first macro's side halo.
+# The spine is 320 um from the banks' pin edge to the first macro's side halo. Only Metal2 and
+# Metal4 run upright, no SRAM lets them through, and the top's traffic between its bottom and top
+# bands keeps to the spine. At 160 um (333 tracks a layer) the release 1.0 global route used 239 to
+# 255 Metal2 and 277 to 309 Metal4 guides in each row of routing cells at y = 1,404 to 1,656 um,
+# over the 233 and 300 tracks that the layer adjustments leave, and detoured nets by 3 to 4.5 mm.
+# The column moves right by 160 um into the margin that those rows left nearly empty: the
+# averagers end 125 um and the trace stores 57 um inside the right edge.
 #
 # Right of the spine the column holds, from the bottom edge, the host band, the trace store pairs
 # and two averager pairs, each pair facing a channel of logic:
@@ -45,7 +51,7 @@ TOP_SYNTH_ENV := SYNTH_TOP=yoke_otdr SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=c
 # capture registers of two 64-bit macros and their read-modify-write adders at about half
 # density.
 TOP_FLOORPLAN_ENV := DIE_WIDTH=2500 NOTCH_WIDTH=500 NOTCH_HEIGHT=500 BANK_CHANNEL=29.86 \
-  LEFT_MARGIN=40.32 SPINE_WIDTH=160 SPINE_GAP=5 SRAM_PIN_HALO=40 SRAM_SIDE_HALO=10 HOST_BAND=60 \
+  LEFT_MARGIN=40.32 SPINE_WIDTH=320 SPINE_GAP=5 SRAM_PIN_HALO=40 SRAM_SIDE_HALO=10 HOST_BAND=60 \
   TRACE_CHANNEL=40 AVERAGER_CHANNEL=40 ROUTE_GCELL=7.2
 
 # POWER GRID
@@ -124,8 +130,12 @@ TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0" \
 # ECO stage. Wire capacitance is scaled by corner from the calibration on aff7534 (slow 1.28 times
 # the estimate on long nets, fast 0.88/1.12 of that), slew and capacitance keep 30% (the 75th
 # percentile of that ratio is 1.40, 1.09 times the scale), and setup 0.15 ns.
+# The stage prints its verdict against the criterion for detailed routing: setup within 0.1 ns of
+# met in every scene, with no slew or capacitance miss. GRT_STOP_ON_MISS=1 on make's command line
+# stops a trial there on a miss. The release build runs through and lists a miss.
 TOP_GRT_ENV := REPAIR_MODES="func_on func_off scan_shift" REPAIR_DISPLACEMENT="500 500" \
-  WIRE_CAP_SCALE="slow 1.28 fast 1.01" GRT_REPAIR_MARGIN=30 GRT_SETUP_MARGIN=0.15
+  WIRE_CAP_SCALE="slow 1.28 fast 1.01" GRT_REPAIR_MARGIN=30 GRT_SETUP_MARGIN=0.15 GRT_SETUP_TOLERANCE=0.1
+GRT_STOP_ON_MISS ?= 0
 
 # ANTENNA ROUNDS, FILL AND EXTRACTION
 # The first detailed route left 159 nets over the antenna ratio. One repair round took them to 10 in
@@ -199,18 +209,18 @@ $(TOP)/stamps/scan_swap: FORCE
 $(TOP)/stamps/pdn: FORCE
 	$(call stamp,flow/load.tcl flow/yoke_otdr/pdn.tcl flow/yoke_otdr/pdn_rails.tcl,$(TOP_PDN_ENV))
 $(TOP)/stamps/gpl: FORCE
-	$(call stamp,flow/load.tcl flow/global_place.tcl flow/yoke_otdr/capture_registers.tcl $(TOP_SDC),$(TOP_PLACE_ENV))
+	$(call stamp,flow/load.tcl flow/global_place.tcl flow/yoke_otdr/capture_registers.tcl flow/yoke_otdr/bank_pins.tcl $(TOP_SDC),$(TOP_PLACE_ENV))
 $(TOP)/stamps/stitch: FORCE
 	$(call stamp,flow/load.tcl flow/scan_stitch.tcl,$(TOP_SCAN_ENV))
 $(TOP)/stamps/place: FORCE
 	$(call stamp,flow/load.tcl flow/detail_place.tcl $(TOP_SDC),$(TOP_PLACE_ENV))
 $(TOP)/stamps/cts: FORCE
 	$(call stamp,flow/load.tcl flow/cts.tcl flow/yoke_otdr/clock_prepare.tcl flow/yoke_otdr/clock_regions.tcl \
-	  flow/yoke_otdr/clock_branches.tcl \
-	  $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(DONT_USE))
+	  flow/yoke_otdr/clock_branches.tcl flow/yoke_otdr/bank_pins.tcl $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(DONT_USE))
 $(TOP)/stamps/grt: FORCE
-	$(call stamp,flow/load.tcl flow/scenes.tcl flow/route_summary.tcl flow/legalize.tcl flow/yoke_otdr/global_route.tcl \
-	  flow/yoke_otdr/route_prepare.tcl $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(TOP_GRT_ENV) $(DONT_USE))
+	$(call stamp,flow/load.tcl flow/scenes.tcl flow/route_summary.tcl flow/legalize.tcl flow/electrical.tcl \
+	  flow/yoke_otdr/global_route.tcl \
+	  flow/yoke_otdr/route_prepare.tcl flow/yoke_otdr/bank_pins.tcl $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(TOP_GRT_ENV) $(DONT_USE))
 $(TOP)/stamps/route: FORCE
 	$(call stamp,flow/load.tcl flow/route.tcl flow/route_summary.tcl $(TOP_SDC),$(TOP_PLACE_ENV) \
 	  $(TOP_ROUTE_ENV) $(DONT_USE))
@@ -283,7 +293,8 @@ $(TOP)/cts.odb: $(TOP)/placed.odb $(TOP)/stamps/cts
 # an ECO rerun the GDS was not streamed again.
 $(TOP)/routed.def $(TOP)/routed.spef $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef: $(TOP)/routed.odb ;
 $(TOP)/grt.odb: $(TOP)/cts.odb $(TOP)/stamps/grt
-	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/yoke_otdr/global_route.tcl 2>&1 | tee $(TOP)/grt.log
+	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ GRT_STOP_ON_MISS=$(GRT_STOP_ON_MISS) \
+	  $(OPENROAD_RUN) flow/yoke_otdr/global_route.tcl 2>&1 | tee $(TOP)/grt.log
 $(TOP)/detailed.odb: $(TOP)/grt.odb $(TOP)/stamps/route
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(TOP)/route.log
 $(TOP)/routed.odb: $(TOP)/detailed.odb $(TOP)/stamps/route_finish
@@ -294,7 +305,7 @@ $(TOP)/routed.odb: $(TOP)/detailed.odb $(TOP)/stamps/route_finish
 # Reads the built databases and builds none, so a missing one fails here instead of starting the
 # flow.
 .PHONY: report-grt-detours
-SPINE_COLUMN := 1246 1406
+SPINE_COLUMN := 1246 1566
 report-grt-detours:
 	test -f $(TOP)/grt.odb
 	test -f $(TOP)/routed_slow.spef

@@ -1,3 +1,5 @@
+source flow/yoke_otdr/bank_pins.tcl
+
 # CAPTURE REGISTERS
 # An SRAM's read data leaves 6.4 ns after its clock, so each output's register is moved straight
 # across from its pin to the edge of the pin halo, and legalization takes it from there. Left
@@ -45,39 +47,24 @@ puts "capture registers moved to their SRAM pins: $moved"
 # the slow corner, setup -4.623 ns, in that build's release run).
 set clamps 0
 set loads 0
-foreach bank [$block getInsts] {
-  if {[[$bank getMaster] getName] ne "corr_bank"} {
-    continue
-  }
-  set edge [[$bank getBBox] xMax]
-  foreach pin [$bank getITerms] {
-    set net [$pin getNet]
-    if {[$pin getIoType] ne "OUTPUT" || $net eq "NULL"} {
-      continue
-    }
-    lassign [$pin getAvgXY] found x y
-    foreach load [$net getITerms] {
-      if {$load eq $pin} {
+foreach pin [bank_pins $block OUTPUT] {
+  set edge [[[$pin getInst] getBBox] xMax]
+  lassign [$pin getAvgXY] found x y
+  foreach load [net_loads $pin] {
+    set clamp [$load getInst]
+    set height [[$clamp getMaster] getHeight]
+    $clamp setLocation $edge [expr {$y - $height / 2}]
+    incr clamps
+    foreach output [$clamp getITerms] {
+      set clamped [$output getNet]
+      if {![$output isOutputSignal] || $clamped eq "NULL" || [llength [$clamped getITerms]] != 2} {
         continue
       }
-      set clamp [$load getInst]
-      set height [[$clamp getMaster] getHeight]
-      $clamp setLocation $edge [expr {$y - $height / 2}]
-      incr clamps
-      foreach output [$clamp getITerms] {
-        set clamped [$output getNet]
-        if {![$output isOutputSignal] || $clamped eq "NULL" || [llength [$clamped getITerms]] != 2} {
-          continue
-        }
-        foreach follower [$clamped getITerms] {
-          if {$follower eq $output} {
-            continue
-          }
-          set next [$follower getInst]
-          set next_height [[$next getMaster] getHeight]
-          $next setLocation [expr {$edge + [[$clamp getMaster] getWidth]}] [expr {$y - $next_height / 2}]
-          incr loads
-        }
+      foreach follower [net_loads $output] {
+        set next [$follower getInst]
+        set next_height [[$next getMaster] getHeight]
+        $next setLocation [expr {$edge + [[$clamp getMaster] getWidth]}] [expr {$y - $next_height / 2}]
+        incr loads
       }
     }
   }

@@ -1,3 +1,5 @@
+source flow/yoke_otdr/bank_pins.tcl
+
 # EARLY SINKS
 # The SRAMs are clocked ahead of their capture registers, and each bank's clock gate ahead of the
 # top's registers by the bank's own insertion delay. The tree builder balances every sink that it
@@ -48,20 +50,10 @@ if {[llength $::early_sinks] != 13} {
 # held bank output off its pin (ODB-0372). The clamps are held from here on. Their enable net
 # was buffered at placement, which a held load would have refused (RSZ-3006).
 set clamps 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "corr_bank"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {$load ne $iterm} {
-        [$load getInst] setDoNotTouch 1
-        incr clamps
-      }
-    }
+foreach pin [bank_pins $block OUTPUT] {
+  foreach load [net_loads $pin] {
+    [$load getInst] setDoNotTouch 1
+    incr clamps
   }
 }
 puts "clamp inputs held: $clamps"

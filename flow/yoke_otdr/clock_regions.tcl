@@ -55,6 +55,12 @@ proc free_path {x0 y0 x1 y1 boxes} {
 set block [ord::get_db_block]
 set ::macro_boxes [macro_boxes $block]
 
+# The notch takes the die's top right corner, so no path may cut across it either.
+set die [$block getDieArea]
+set ::notch_left [expr {[$die xMax] - round($::env(NOTCH_WIDTH) * 1000)}]
+set ::notch_bottom [expr {[$die yMax] - round($::env(NOTCH_HEIGHT) * 1000)}]
+lappend ::macro_boxes [list $::notch_left $::notch_bottom [$die xMax] [$die yMax]]
+
 # Column, spine and bands
 set column_left 1e12
 set column_right 0
@@ -83,7 +89,6 @@ foreach row [lsort -integer -index 0 $rows] {
     lappend merged $row
   }
 }
-set die [$block getDieArea]
 set ::clock_bands {}
 set floor [$die yMin]
 foreach row $merged {
@@ -91,11 +96,22 @@ foreach row $merged {
   set floor [lindex $row 1]
 }
 lappend ::clock_bands [list $floor [$die yMax]]
+set ::notch_band_low ""
+foreach band $::clock_bands {
+  if {[lindex $band 0] < $::notch_bottom && [lindex $band 1] > $::notch_bottom} {
+    set ::notch_band_low [lindex $band 0]
+  }
+}
+if {$::notch_band_low eq ""} {
+  error "no band between the SRAM rows reaches the notch's floor"
+}
 
 # A point between the rows belongs to its band. A point beside a row's macros belongs to the spine
 # on their left, to the margin on their right where the row reaches within 100 um of the column's
 # right edge (the averagers end 69 um short of the trace stores), and to the nearest band
-# otherwise (beside the code store, or between two macros of one row).
+# otherwise (beside the code store, or between two macros of one row). A point of the band under
+# the notch's floor and right of its inner edge has a region of its own, so that no leaf net of
+# that band runs round the notch's corner.
 set ::clock_rows {}
 foreach row $merged {
   lassign $row low high
@@ -121,6 +137,9 @@ proc clock_region {x y column_left column_right} {
     if {$y > $low && $y < $high && $x > $right && $right >= $column_right - 100000} {
       return margin
     }
+  }
+  if {$x > $::notch_left && $y < $::notch_bottom && $y > $::notch_band_low} {
+    return notch_floor
   }
   set best ""
   set best_distance 1e12

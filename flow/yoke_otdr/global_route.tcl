@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/scenes.tcl
 source flow/route_summary.tcl
 source flow/legalize.tcl
+source flow/electrical.tcl
 
 # REPAIR ON GLOBAL ROUTES
 # Placement sees half perimeters, and the wires round the macro column are far longer: the top lost
@@ -117,8 +118,6 @@ foreach round {1 2} {
 }
 global_connect
 
-write_stage
-
 # REPORTS
 foreach scene [sta::scenes] {
   report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded \
@@ -128,3 +127,31 @@ foreach scene [sta::scenes] {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repaired_electrical.txt
 tee -file $reports/repaired_area.txt {report_design_area}
+
+# CRITERION FOR DETAILED ROUTING
+# Setup within GRT_SETUP_TOLERANCE of met in every scene, and no pin over its slew or capacitance
+# limit. Hold at the SRAM inputs is left to the ECO stage, because hold buffers here cost the
+# averager compare its setup once routed. With GRT_STOP_ON_MISS set, a miss keeps the database
+# under another name and stops the build, so that a trial goes no further.
+set worst_setup 1e30
+foreach scene [sta::scenes] {
+  set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+  set worst_setup [expr {min($worst_setup, $slack)}]
+}
+set misses [electrical_misses]
+set slew_misses [llength [lsearch -all -index 0 $misses slew]]
+set cap_misses [llength [lsearch -all -index 0 $misses cap]]
+set tolerance $::env(GRT_SETUP_TOLERANCE)
+set met [expr {$worst_setup >= -$tolerance && $slew_misses == 0 && $cap_misses == 0}]
+set verdict [format "global-route criterion %s: setup %.3f ns (tolerance %.2f ns), %d slew and %d capacitance misses" \
+  [expr {$met ? "met" : "missed"}] $worst_setup $tolerance $slew_misses $cap_misses]
+set out [open $reports/grt_verdict.txt w]
+puts $out $verdict
+close $out
+puts $verdict
+
+if {!$met && $::env(GRT_STOP_ON_MISS)} {
+  write_db [file rootname $::env(OUTPUT_DB)]_missed.odb
+  error $verdict
+}
+write_stage

@@ -1,3 +1,5 @@
+source flow/yoke_otdr/bank_pins.tcl
+
 # ANTENNA DIODES AT THE BANK EDGE
 # The banks' abstracts carry no antenna areas, so the router cannot see the gates behind a bank
 # input or the driver behind a bank output. A diode is placed beside each bank input pin and
@@ -16,29 +18,17 @@ proc add_diode {block diode net x y name} {
   $net setDoNotTouch $held
 }
 
-foreach bank [$block getInsts] {
-  if {[[$bank getMaster] getName] ne "corr_bank"} {
-    continue
-  }
-  foreach iterm [$bank getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set pin [regsub -all {[^A-Za-z0-9]+} [[$iterm getMTerm] getName] _]
-    if {[$iterm getIoType] eq "INPUT"} {
-      lassign [$iterm getAvgXY] found x y
-      add_diode $block $diode $net [expr {$x + 2000}] $y "antenna_[$bank getName]_$pin"
-      incr count
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {$load eq $iterm} {
-        continue
-      }
-      set box [[$load getInst] getBBox]
-      add_diode $block $diode $net [$box xMax] [$box yMin] "antenna_[$bank getName]_${pin}_[incr count]"
-    }
+foreach iterm [bank_pins $block INPUT] {
+  set pin [regsub -all {[^A-Za-z0-9]+} [[$iterm getMTerm] getName] _]
+  lassign [$iterm getAvgXY] found x y
+  add_diode $block $diode [$iterm getNet] [expr {$x + 2000}] $y "antenna_[[$iterm getInst] getName]_$pin"
+  incr count
+}
+foreach iterm [bank_pins $block OUTPUT] {
+  set pin [regsub -all {[^A-Za-z0-9]+} [[$iterm getMTerm] getName] _]
+  foreach load [net_loads $iterm] {
+    set box [[$load getInst] getBBox]
+    add_diode $block $diode [$iterm getNet] [$box xMax] [$box yMin] "antenna_[[$iterm getInst] getName]_${pin}_[incr count]"
   }
 }
 puts "antenna diodes at the bank edges: $count"
