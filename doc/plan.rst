@@ -332,8 +332,10 @@ macro column, far longer than the tree builder's straight wires. The top's ``clk
 that no macro divides:
 
 - Region trees. The free area is cut into regions: the spine between the bank column and the SRAM column, the margin
-  right of the SRAM column, and the bands between the SRAM rows. Each region's registers and inferred clock gates
-  hang on a root buffer of their own, and the tree builder builds one tree inside each region.
+  right of the SRAM column, and the bands between the SRAM rows. The part of the top band under the notch's floor and
+  right of its inner edge is a region of its own, so that no tree net runs round the notch's corner. Each region's
+  registers and inferred clock gates hang on a root buffer of their own, and the tree builder builds one tree inside
+  each region.
 - Region feeds. Each root is fed by a chain of buffers from the end of seven buffers at the clock port, along the
   bottom band and up the spine or the margin. The chains are lengthened until every region's registers see the clock
   at the same mean time, about 3.5 ns after the port at the slow corner.
@@ -529,14 +531,14 @@ The outline is fixed at RTL freeze. The coordinates below are planning figures, 
              |      u_bank0       |      |                                             |
              |                    |      | AHB slave, bridge, registers, MBIST         |
            0 +--------------------+------+---------------------------------------------+
-             0                  1246   1406                                          2500  x (um)
+             0                  1246       1566                                      2500  x (um)
 
 - The die is L-shaped, about 2,500 x 2,210 um as bounding box, with the top-right corner (about 500 x 500 um) notched
   out for the receive front end.
 - The four banks stand in one column at the left edge, ``u_bank0`` at the bottom, with 30 um channels between them.
   The column is flush with the bottom and top edges and sets the die height. Left of it a margin of about 40 um holds
   only the ``VDD_COR`` collector. The bank pins are on the right edges, facing the spine.
-- The spine is about 160 um wide and runs the full height. It holds the last two broadcast stages, the code delay line
+- The spine is 320 um wide and runs the full height. It holds the last two broadcast stages, the code delay line
   and its taps, the clamps at each bank's output pins, the bank clock gates, the drain merge and the probe output
   register.
 - Right of the spine at mid height, the four averager macros stand in two pairs, each pair with its pin edges facing a
@@ -591,9 +593,17 @@ The sizes follow from the cells and the broadcast.
    * - Bank column and die height
      - 4 x 530 um + 3 x 29.86 um = 2,209.58 um
    * - Die width
-     - 40.32 um collector margin, 1,205.76 um banks, 160 um spine (to x = 1,406 um), then the macro column: the
+     - 40.32 um collector margin, 1,205.76 um banks, 320 um spine (to x = 1,566 um), then the macro column: the
        512x64 is 784.5 um wide and two 512x32 side by side with their halos take 853.3 um, so the column ends at
-       x = 2,269 um. The die stays 2,500 um wide, and the 231 um right of the trace stores hold host logic.
+       x = 2,429 um. The die stays 2,500 um wide.
+   * - Spine width
+     - Only Metal2 and Metal4 run upright, and no SRAM lets them through, so the top's traffic between its bottom and
+       top bands runs in the spine. With a spine of 160 um (330 tracks a layer in a row of routing cells), the global
+       router of release 1.0 could use about 198 Metal2 and 262 Metal4 tracks of a row once its adjustments and the
+       grid's via stacks were taken off. The fullest rows took 94% and 92% of that, and 78 nets were detoured by up to
+       4 mm. At 320 um the fullest rows take 80% of Metal2 and 68% of Metal4, and 2 nets are detoured
+       (``make report-grt-floorplan``). The margin right of the column, which release 1.0 left nearly empty, gives
+       up the 160 um.
    * - Macro column height
      - A 60 um host band, then three facing pairs of 2 x 191.34 um macros, 2 x 40 um pin halos and 40 um of logic,
        with 20 um between pairs and 10 um halos: 1,628 um. That leaves a band 81 um high under the notch, through
