@@ -22,12 +22,13 @@ ci-early: build/corr_bank/stitched.odb build/yoke_otdr/synth.v bank-views
 	$(SIGNOFF) run signoff/yoke_otdr.toml -j $(CI_JOBS) --out $(CI_OUT)/yoke_otdr_early --early $(TOP)/synth.v -D bank_views=build/corr_bank/views
 
 # RUN RECORD PICTURES
-# Small copies of the placed layouts for runs/ and the README, drawn by the same scripts.
+# Copies of the layouts for runs/ and the README, drawn by the same scripts.
 .PHONY: runs-pictures runs-pictures-routed
 runs-pictures: build/corr_bank/placed.odb build/yoke_otdr/placed.odb
-	PICTURE_SIZE=800x360 $(PYTHON_EXE) flow/picture.py $(BANK)/placed.def runs/corr_bank_placed.png
-	$(TOP_ENV) PICTURE_SIZE=640x566 PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=runs/yoke_otdr_placed.png \
-	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" $(KLAYOUT) -zz -r flow/yoke_otdr/picture.py
+	$(PYTHON_EXE) flow/picture.py $(BANK)/placed.def runs/corr_bank_placed.png
+	$(TOP_ENV) $(PYTHON_EXE) flow/yoke_otdr/picture.py $(TOP)/placed.def runs/yoke_otdr_placed.png
 
-runs-pictures-routed: build/corr_bank/routed.odb
-	PICTURE_SIZE=800x360 $(PYTHON_EXE) flow/picture.py build/corr_bank/routed.def runs/corr_bank_routed.png
+runs-pictures-routed: build/corr_bank/routed.odb top-eco report-congestion-map
+	$(PYTHON_EXE) flow/picture.py build/corr_bank/routed.def runs/corr_bank_routed.png
+	$(TOP_ENV) $(PYTHON_EXE) flow/yoke_otdr/picture.py $(TOP_FINAL).def runs/yoke_otdr_routed.png
+	cp $(CONGESTION_REPORTS)/congestion_map.png runs/yoke_otdr_congestion.png

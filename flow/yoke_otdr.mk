@@ -277,13 +277,11 @@ $(TOP)/placed.odb: $(TOP)/stitched.odb $(TOP)/stamps/place
 $(TOP)/reports/placed_summary.txt: $(TOP)/placed.odb $(TOP)/stamps/report
 	$(TOP_ENV) INPUT_DB=$< REPORT_NAME=placed $(OPENROAD_RUN) flow/timing_report.tcl 2>&1 | tee $(TOP)/report.log
 
-$(TOP)/reports/placed.png: $(TOP)/placed.odb flow/yoke_otdr/picture.py
-	$(TOP_ENV) PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" \
-	  $(KLAYOUT) -zz -r flow/yoke_otdr/picture.py
+$(TOP)/reports/placed.png: $(TOP)/placed.odb flow/yoke_otdr/picture.py flow/picture.py
+	$(TOP_ENV) $(PYTHON_EXE) flow/yoke_otdr/picture.py $(TOP)/placed.def $@
 
-$(TOP)/reports/routed.png: $(TOP_FINAL_DB) flow/yoke_otdr/picture.py
-	$(TOP_ENV) PICTURE_DEF=$(TOP_FINAL).def PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" \
-	  $(KLAYOUT) -zz -r flow/yoke_otdr/picture.py
+$(TOP)/reports/routed.png: $(TOP_FINAL_DB) flow/yoke_otdr/picture.py flow/picture.py
+	$(TOP_ENV) $(PYTHON_EXE) flow/yoke_otdr/picture.py $(TOP_FINAL).def $@
 
 $(TOP)/cts.odb: $(TOP)/placed.odb $(TOP)/stamps/cts
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(TOP)/cts.log

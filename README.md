@@ -105,6 +105,7 @@ proofs), KLayout with its Python module, Python 3.11 or later, GNU make, and the
 | `tb/run_bench.sh` | the bench's runs in Verilator, outside `signoff` |
 | `make check-mutant-proofs check-mutant-proofs-case` | the proofs of survivors 1, 19, 102 and 110 (about 80 s), and a caught mutant that must fail |
 | `make report-grt-detours` | global-route guide length, half perimeter and routed capacitance of each net left over a limit at the global-route stage, and the vertical guides across the spine, from a built top |
+| `make report-congestion-map` | a map of wires against free tracks per routing cell on Metal2 and Metal4 at the global-route stage (build/yoke_otdr/reports/congestion_map.png), with the spine's highest figures, from a built top |
 
 The averager SRAMs are `RM_IHPSG13_1P_512x64_c2_bm_bist`, of which 48 bits are used, because the kit
 has no 512x48 macro.
