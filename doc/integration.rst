@@ -305,6 +305,63 @@ registers of *Yoke-OTDR interface*, Host interface.
 
 A run takes about 5,130 core cycles (*Yoke-OTDR specification*, Test).
 
+Spare cells
+-----------
+
+Both levels carry spare gates for changes of function in metal only. They are placed in groups on a square grid over
+the free rows, right after global placement, and each group stands in one row before legalization. A group holds two
+``sg13g2_inv_1``, two ``sg13g2_nand2_1``, one each of ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_mux2_1``, ``sg13g2_buf_2`` and ``sg13g2_buf_8``, and one ``sg13g2_dfrbpq_1``, the reset flop that synthesis
+uses for every register. Three ``sg13g2_tielo`` cells hold its 22 inputs low, at most eight on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare gates
+     - Ties
+     - Supply
+     - Where
+   * - ``corr_bank``
+     - 21
+     - 231
+     - 63
+     - ``VDD_COR``
+     - the whole core
+   * - ``yoke_otdr``
+     - 26
+     - 286
+     - 78
+     - ``VDD_AON``
+     - the rows right of the bank column, at least 5 um clear of every halo and macro
+
+Every spare and every tie net is do-not-touch, so no repair resizes or removes them and the placement stage does not
+split their ties. The outputs are open and a spare flop has its clock, data and reset pins tied, so it stands on no
+clock tree and no scan chain. Names carry the group: ``spare_G_I_CELL`` for the gates (``spare_4_10_dfrbpq_1``),
+``spare_G_tie_T`` for the ties and ``spare_G_low_T`` for the tie nets. A timing run on either netlist reports the
+clock pins of the spare flops as unclocked, which is expected.
+
+``make report-spares`` writes the list of each level with master, place and supply to
+``build/corr_bank/reports/spares.txt`` and ``build/yoke_otdr/reports/spares.txt`` (``make bank-spares`` or
+``make top-spares`` for one level). It fails if a group's mix, its ties, its supply or the number of groups differs
+from the plan, or if a spare has lost its hold or drives a net.
+
+A metal-only change uses the spares as follows:
+
+1. Pick from the list the nearest spare of the needed function to the nets that it will join.
+2. Open the final database in the manner of ``flow/eco.tcl``: read the extracted parasitics of each corner and start
+   an incremental global route. Fillers stay, because no cell moves.
+3. Lift the hold from the spare and from its tie net, disconnect the spare's inputs from the tie, and connect its
+   inputs and output to the nets of the change. The tie stays in place, driving the group's other spares or nothing.
+4. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``), end the incremental global route and
+   run the detailed route, the antenna rounds and the extraction as ``flow/eco.tcl`` does. Never run detailed
+   placement, because it moves cells and so changes the base layers.
+5. Time every mode at both corners and write the GDS. Its layers up to ``Cont`` must equal those of the previous GDS.
+
+The list check holds the design to its plan, so it fails once a change has used a spare. The change's run record
+names the spares that it used.
+
 Hand-off views
 --------------
 

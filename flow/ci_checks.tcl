@@ -15,9 +15,32 @@ foreach warning $warnings {
 }
 
 # UNCONSTRAINED ENDPOINTS
-if {![check_setup -verbose]} {
-  lappend failures "check_setup reports unconstrained or unclocked items in $mode"
+if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops \
+    -generated_clocks]} {
+  lappend failures "check_setup reports unconstrained items in $mode"
 }
+
+# UNCLOCKED REGISTERS
+# A spare flop's clock pin is tied low, so those pins are the only unclocked ones allowed.
+check_setup -verbose -no_clock > $reports/ci_unclocked_$mode.txt
+set listed 0
+set counted 0
+foreach line [split [exec cat $reports/ci_unclocked_$mode.txt] "\n"] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> counted]} {
+    continue
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+    incr listed
+    if {![string match "$::env(SPARE_PREFIX)*/CLK" $pin]} {
+      lappend failures "unclocked register pin $pin in $mode"
+    }
+  } elseif {[string trim $line] ne ""} {
+    lappend failures "unread line of check_setup: $line"
+  }
+}
+if {$listed != $counted} {
+  lappend failures "check_setup counts $counted unclocked pins and lists $listed"
+}
+puts "unclocked register pins: $listed"
 
 # MACROS
 # A macro must be fixed, on the manufacturing grid, inside the core and clear of the others.

@@ -29,6 +29,12 @@ export TIE_HI := sg13g2_tiehi L_HI
 export TIE_LO := sg13g2_tielo L_LO
 export PORT_BUFFER := sg13g2_buf_2
 
+# SPARE CELLS
+# A group holds the functions that a metal-only change most often needs, with the reset flop that
+# synthesis maps every register to. Its inputs are tied low and its outputs left open.
+SPARE_ENV := SPARE_PREFIX=spare_ SPARE_CLEARANCE=5 SPARE_CELLS="sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 \
+  sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_dfrbpq_1"
+
 # CONTENT STAMPS
 # A stage depends on a stamp that changes only when the digest of its inputs and settings does,
 # so a touched but unchanged file reruns nothing.

@@ -32,6 +32,11 @@ BANK_SCAN_ENV := SCAN_CHAINS=4 SCAN_BAND_HEIGHT=30 SCAN_IN_PORT=scan_in SCAN_OUT
 BANK_PLACE_ENV := PLACE_DENSITY=0.72 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal4 \
   ROUTING_ADJUSTMENT=0.3
 
+# SPARE CELLS
+# Twenty-one groups of eleven gates give 231 spares, 1% of the 23,331 cells of release 1.0's routed
+# bank. With their 63 ties they take 3,620 um2, 0.6 points of the core.
+BANK_SPARE_ENV := $(SPARE_ENV) SPARE_GROUPS=21 SPARE_SUPPLY=VDD_COR
+
 # CLOCK TREE
 # Leaf clusters of 8 keep the kit's fanout limit of 8 on the clock too. Left to itself the tree
 # builder took sg13g2_buf_16 for every stage, which raised the block from 58% to 61%, so it is
@@ -47,7 +52,8 @@ BANK_ROUTE_ENV := LAYER_ADJUSTMENTS="Metal2 0.65 Metal3 0.15 Metal4 0.15" ANTENN
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 BANK_ENV := DESIGN=corr_bank SDC_FILE=$(BANK_SDC) REPORTS_DIR=$(BANK)/reports SUPPLY_NETS="VDD_COR VSS" \
-  $(BANK_FLOORPLAN_ENV) $(BANK_PDN_ENV) $(BANK_SCAN_ENV) $(BANK_PLACE_ENV) $(BANK_CTS_ENV) $(BANK_ROUTE_ENV)
+  $(BANK_FLOORPLAN_ENV) $(BANK_PDN_ENV) $(BANK_SCAN_ENV) $(BANK_PLACE_ENV) $(BANK_SPARE_ENV) $(BANK_CTS_ENV) \
+  $(BANK_ROUTE_ENV)
 
 # FLOORPLAN AND SCAN TARGETS
 BANK_CHECK_ENV := LIMITS_FILE=signoff/corr_bank.limits.toml SYNTH_STATS=$(BANK)/synth_stats.txt \
@@ -57,7 +63,7 @@ BANK_CHECK_ENV := LIMITS_FILE=signoff/corr_bank.limits.toml SYNTH_STATS=$(BANK)/
   MACRO_ORIENTATIONS="R0 MX" GRID_LAYERS="Metal1 Metal5 TopMetal1"
 
 .PHONY: bank-synth bank-place bank-views bank-cts bank-route bank-gds bank-final-views ci-bank-gpl \
-  check-floorplan check-floorplan-case
+  check-floorplan check-floorplan-case bank-spares
 
 bank-synth: $(BANK)/synth.v
 bank-place: $(BANK)/placed.odb $(BANK)/reports/placed_summary.txt $(BANK)/reports/floorplan_check.txt \
@@ -80,7 +86,7 @@ $(BANK)/stamps/scan_swap: FORCE
 $(BANK)/stamps/pdn: FORCE
 	$(call stamp,flow/load.tcl flow/corr_bank/pdn.tcl,$(BANK_PDN_ENV))
 $(BANK)/stamps/gpl: FORCE
-	$(call stamp,flow/load.tcl flow/global_place.tcl $(BANK_SDC),$(BANK_PLACE_ENV))
+	$(call stamp,flow/load.tcl flow/global_place.tcl flow/spares.tcl $(BANK_SDC),$(BANK_PLACE_ENV) $(BANK_SPARE_ENV))
 $(BANK)/stamps/stitch: FORCE
 	$(call stamp,flow/load.tcl flow/scan_stitch.tcl,$(BANK_SCAN_ENV))
 $(BANK)/stamps/place: FORCE
@@ -195,3 +201,9 @@ check-floorplan-case: $(BANK)/stitched.odb
 	  echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
 	grep -q "pin res_data\[0\]" build/flowtest/moved_pin.log
 	echo "check_floorplan caught the moved pin"
+
+# SPARE LIST
+BANK_SPARES_DB ?= $(BANK)/routed.odb
+bank-spares: $(BANK_SPARES_DB)
+	mkdir -p $(BANK)/reports
+	$(BANK_ENV) CHECK_DB=$< SPARE_LIST=$(BANK)/reports/spares.txt $(OPENROAD_RUN) scripts/report_spares.tcl

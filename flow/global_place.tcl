@@ -20,4 +20,7 @@ if {[info exists ::env(GLOBAL_PLACE_TCL)]} {
   source $::env(GLOBAL_PLACE_TCL)
 }
 
+# SPARE CELLS
+source flow/spares.tcl
+
 write_stage

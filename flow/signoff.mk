@@ -8,7 +8,7 @@
 # a time, each in a folder of its own. The bank netlist simulation alone takes over two hours, so
 # it goes first. Flat timing reads the sign-off runs' netlists and parasitics and follows them.
 NETLIST_CHECKS := check-power-sim-banks check-power-sim check-power-sim-case check-scan check-scan-case \
-  check-reset-x check-reset-x-case check-upf check-electrical-case check-floorplan check-floorplan-case
+  check-reset-x check-reset-x-case check-upf check-electrical-case check-floorplan check-floorplan-case report-spares
 SIGNOFF_CHECKS := check-flat-timing check-flat-timing-case
 CHECK_JOBS ?= 4
 

@@ -83,6 +83,12 @@ TOP_SCAN_ENV := SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out SCAN_ENABLE_PORT=sca
 TOP_PLACE_ENV := PLACE_DENSITY=0.60 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
   ROUTING_ADJUSTMENT=0.3 GLOBAL_PLACE_TCL=flow/yoke_otdr/capture_registers.tcl REPAIR_MARGIN=20
 
+# SPARE CELLS
+# Twenty-six groups of eleven gates give 286 spares, 1% of release 1.0's 28,974 top cells, in
+# 4,480 um2 with their ties. The rows start at the spine, so no group stands in the bank column or
+# the channels between banks. The halos are placement blockages, which the groups keep clear of.
+TOP_SPARE_ENV := $(SPARE_ENV) SPARE_GROUPS=26 SPARE_SUPPLY=VDD_AON
+
 # CLOCK TREE
 # The tree builder gets the registers and the clock gates that yosys inferred, one region at a time
 # (flow/yoke_otdr/clock_regions.tcl): a region is the spine, the margin right of the SRAM column,
@@ -147,14 +153,16 @@ TOP_FINISH_ENV := ANTENNA_ROUNDS=2 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g
 # Hold is closed on the routed database, since the tree and the routed wires set it, and sign-off
 # checks it in every mode. With a hold margin of 0.05 ns the first ECO on the routed top ended at
 # +0.002 ns at the fast corner once extracted, so the margin here is 0.08 ns. Setup is repaired by
-# sizing alone and keeps the tree's margin. That run took no antenna round after its own route and
+# sizing alone, to 0.15 ns: the specification's release 1.1 asks +0.10 ns at sign-off, and with the
+# tree's 0.05 ns the first ECO on the 320 um spine stopped at +0.098 ns (the trace accumulator's
+# saturating add). That run took no antenna round after its own route and
 # left 191 nets over the ratio, so the ECO takes two rounds, as the route does. Slew and
 # capacitance misses on the routed parasitics are sized away first, to 20% under the limit, in up
 # to three rounds; a driver that cannot grow gets an sg13g2_buf_8 (flow/electrical.tcl). A slew
 # miss at a macro input more than 150 um from its driver gets the buffer beside the macro's pins
 # instead: on ef83869 the write data of averager SRAM 3 came from above the macro, and 860 um of
 # wire round it kept A_DIN[23] at 0.621 ns against 0.595 after two rounds had sized its driver.
-TOP_ECO_ENV := ECO_MODES="func_on func_off scan_shift" SETUP_MARGIN=0.05 HOLD_MARGIN=0.08 ANTENNA_ROUNDS=2 \
+TOP_ECO_ENV := ECO_MODES="func_on func_off scan_shift" SETUP_MARGIN=0.15 HOLD_MARGIN=0.08 ANTENNA_ROUNDS=2 \
   ECO_ELECTRICAL_ROUNDS=3 ECO_ELECTRICAL_MARGIN=20 ECO_ELECTRICAL_BUFFER=sg13g2_buf_8 ECO_ELECTRICAL_FAR=150
 
 # SECOND ECO ROUND
@@ -173,12 +181,13 @@ TOP_FINAL := $(basename $(TOP_FINAL_DB))
 export TOP_FINAL_DB
 
 TOP_ENV := DESIGN=yoke_otdr SDC_FILE=$(TOP_SDC) REPORTS_DIR=$(TOP)/reports SUPPLY_NETS="VDD_AON VDD_COR VSS" \
-  $(TOP_MACRO_ENV) $(TOP_FLOORPLAN_ENV) $(TOP_PDN_ENV) $(TOP_SCAN_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) \
-  $(TOP_ROUTE_ENV) $(TOP_GRT_ENV) $(TOP_FINISH_ENV)
+  $(TOP_MACRO_ENV) $(TOP_FLOORPLAN_ENV) $(TOP_PDN_ENV) $(TOP_SCAN_ENV) $(TOP_PLACE_ENV) $(TOP_SPARE_ENV) \
+  $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) $(TOP_GRT_ENV) $(TOP_FINISH_ENV)
 
 EARLY_FROM ?= $(TOP)/placed.odb
 
-.PHONY: top-synth top-place top-cts top-grt top-route top-eco top-gds top-final-views top-early check-upf
+.PHONY: top-synth top-place top-cts top-grt top-route top-eco top-gds top-final-views top-early check-upf \
+  top-spares report-spares
 
 top-synth: $(TOP)/synth.v
 top-place: $(TOP)/placed.odb $(TOP)/reports/placed_summary.txt $(TOP)/reports/placed.png
@@ -209,7 +218,8 @@ $(TOP)/stamps/scan_swap: FORCE
 $(TOP)/stamps/pdn: FORCE
 	$(call stamp,flow/load.tcl flow/yoke_otdr/pdn.tcl flow/yoke_otdr/pdn_rails.tcl,$(TOP_PDN_ENV))
 $(TOP)/stamps/gpl: FORCE
-	$(call stamp,flow/load.tcl flow/global_place.tcl flow/yoke_otdr/capture_registers.tcl flow/yoke_otdr/bank_pins.tcl $(TOP_SDC),$(TOP_PLACE_ENV))
+	$(call stamp,flow/load.tcl flow/global_place.tcl flow/yoke_otdr/capture_registers.tcl flow/yoke_otdr/bank_pins.tcl \
+	  flow/spares.tcl $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_SPARE_ENV))
 $(TOP)/stamps/stitch: FORCE
 	$(call stamp,flow/load.tcl flow/scan_stitch.tcl,$(TOP_SCAN_ENV))
 $(TOP)/stamps/place: FORCE
@@ -298,6 +308,14 @@ $(TOP)/detailed.odb: $(TOP)/grt.odb $(TOP)/stamps/route
 $(TOP)/routed.odb: $(TOP)/detailed.odb $(TOP)/stamps/route_finish
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(TOP)/routed.def OUTPUT_SPEF=$(TOP)/routed.spef \
 	  $(OPENROAD_RUN) flow/yoke_otdr/route_finish.tcl 2>&1 | tee $(TOP)/route_finish.log
+
+# SPARE LIST
+# Each level's spares with master, place and supply, held to the plan of groups and mix.
+TOP_SPARES_DB ?= $(TOP_FINAL_DB)
+top-spares: $(TOP_SPARES_DB)
+	mkdir -p $(TOP)/reports
+	$(TOP_ENV) CHECK_DB=$< SPARE_LIST=$(TOP)/reports/spares.txt $(OPENROAD_RUN) scripts/report_spares.tcl
+report-spares: bank-spares top-spares
 
 # GLOBAL-ROUTE DETOURS
 # Reads the built databases and builds none, so a missing one fails here instead of starting the

@@ -390,6 +390,15 @@ DRC counts come from routing.
      - 0
      - 
      - 
+   * - `spare_cells`_ (f7c3a96 with spare cells, ``corr_bank`` sign-off run)
+     - corr_bank
+     - routed, GDS, SIGNOFF PASS
+     - +1.078
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 363,557
 
 .. _first_synthesis: first_synthesis.rst
 .. _yoke_otdr_macro_slew: yoke_otdr_macro_slew.rst
@@ -411,3 +420,4 @@ DRC counts come from routing.
 .. _corr_bank_placed: corr_bank_placed.rst
 .. _yoke_otdr_placed: yoke_otdr_placed.rst
 .. _corr_bank_routed: corr_bank_routed.rst
+.. _spare_cells: spare_cells.rst

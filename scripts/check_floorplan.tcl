@@ -287,6 +287,35 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
   fail "chain lengths $lengths differ by more than one"
 }
 
+# SPARE CELLS
+# A spare flop is a plain flop with its clock tied, so it is counted here and not with the chains.
+set spare_cells 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $::env(SPARE_PREFIX)* $name] || [[$inst getMaster] getName] eq [lindex $::env(TIE_LO) 0]} {
+    continue
+  }
+  incr spare_cells
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} {
+    continue
+  }
+  incr spare_flops
+  if {[dict exists $scan_flops $name]} {
+    fail "spare flop $name is a scan flop"
+  }
+  set driver [expr {[$clock getNet] eq "NULL" ? "NULL" : [[$clock getNet] getFirstOutput]}]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $::env(TIE_LO) 0]} {
+    fail "clock pin of spare flop $name is not tied"
+  }
+}
+set planned [expr {$::env(SPARE_GROUPS) * [llength $::env(SPARE_CELLS)]}]
+if {$spare_cells != $planned} {
+  fail "$spare_cells spare cells, the plan has $planned"
+}
+lappend notes "spare cells: $spare_cells, of them $spare_flops flops outside the chains"
+
 # ROUTING LAYERS
 # The router's settings, the pins above and the grid's layers are held to the limit here. Signal
 # wires are judged against it by signoff's routing check once the block is routed.

@@ -31,15 +31,18 @@ mkdir -p "$BUILD"
 grep -q 'buf #0.1 (Q, ' "$BUILD/kit_cells.v" || { echo "no flop output delay in the kit copy"; echo "SCAN FAIL"; exit 1; }
 
 # SCAN FLOPS
-# Every scan flop of a level must sit on one of its chains. The search for a chain's length
-# stops a little past the even share of the larger level, since the chains are balanced and the
-# fabric chain is the short one.
+# Every scan flop of a level must sit on one of its chains. Spare flops are plain flops with a
+# tied clock and are counted apart. The search for a chain's length stops a little past the even
+# share of the larger level, since the chains are balanced and the fabric chain is the short one.
 bank_flops=$(grep -c '^ *sg13g2_sdf' "$BANK_NETLIST" || true)
 core_flops=$(grep -c '^ *sg13g2_sdf' "$TOP_NETLIST" || true)
+bank_spares=$(grep -c '^ *sg13g2_df[a-z0-9_]* spare_' "$BANK_NETLIST" || true)
+core_spares=$(grep -c '^ *sg13g2_df[a-z0-9_]* spare_' "$TOP_NETLIST" || true)
 bank_share=$(( (bank_flops + 3) / 4 ))
 core_share=$(( (core_flops + 5) / 6 ))
 max_length=$(( (bank_share > core_share ? bank_share : core_share) + 32 ))
 echo "scan flops: $bank_flops a bank, $core_flops in the top"
+echo "spare flops outside the chains: $bank_spares a bank, $core_spares in the top"
 
 # BUILD
 start=$(date +%s)

@@ -104,6 +104,7 @@ proofs), KLayout with its Python module, Python 3.11 or later, GNU make, and the
 | `make check-scan check-reset-x check-power-sim check-power-sim-banks check-flat-timing` | scan shift through every chain, four-state reset, netlist power simulation (with the banks from RTL, and as their final netlist, about 2 h 24 min), flat timing across both levels (each has a `-case` target that must fail) |
 | `tb/run_bench.sh` | the bench's runs in Verilator, outside `signoff` |
 | `make check-mutant-proofs check-mutant-proofs-case` | the proofs of survivors 1, 19, 102 and 110 (about 80 s), and a caught mutant that must fail |
+| `make report-spares` | each level's spare cells with master, place and supply in build/corr_bank/reports/spares.txt and build/yoke_otdr/reports/spares.txt, failing where the groups, their mix, ties, supply or hold differ from the plan (*Yoke-OTDR integration notes*, Spare cells) |
 | `make report-grt-detours` | global-route guide length, half perimeter and routed capacitance of each net left over a limit at the global-route stage, and the vertical guides across the spine, from a built top |
 | `make report-congestion-map` | a map of wires against free tracks per routing cell on Metal2 and Metal4 at the global-route stage (build/yoke_otdr/reports/congestion_map.png), with the spine's highest figures, from a built top |
 
