@@ -399,6 +399,24 @@ DRC counts come from routing.
      - 0
      - 0
      - 363,557
+   * - `yoke_otdr_spine`_ (54f3ea7, spine of 320 um, global route after its repair)
+     - yoke_otdr
+     - global route
+     - +0.151
+     - 0
+     - -0.053
+     - 0
+     - 
+     - 
+   * - `yoke_otdr_spine`_ (54f3ea7, spine of 320 um, after both ECO rounds)
+     - yoke_otdr
+     - ECO, flow's own timing
+     - +0.098
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 510,496
 
 .. _first_synthesis: first_synthesis.rst
 .. _yoke_otdr_macro_slew: yoke_otdr_macro_slew.rst
@@ -421,3 +439,4 @@ DRC counts come from routing.
 .. _yoke_otdr_placed: yoke_otdr_placed.rst
 .. _corr_bank_routed: corr_bank_routed.rst
 .. _spare_cells: spare_cells.rst
+.. _yoke_otdr_spine: yoke_otdr_spine.rst
