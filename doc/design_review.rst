@@ -179,6 +179,7 @@ layout are marked where they have not been run.
        has the same rule without one.
      - ``+test=mbist`` reloads the codes after the run and reads them back.
 
+
 The same readings also worked through the following and found them sound:
 
 - pass counts and trace lengths for LANES of 24, 32 and 40,
@@ -189,3 +190,58 @@ The same readings also worked through the following and found them sound:
 - the IR-drop split of 0.6% and 1.0%,
 - the pin counts on the bank edges and the bottom edge,
 - the port budgets against the wire lengths.
+
+Release 1.1
+-----------
+
+The release 1.1 plan (the top's spine, the stage criteria and the spare cells) was read in the same way against the
+released design and the sign-off command's notes. Each fault below was fixed in the plan before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A global-route gate that stops make on a miss leaves a clean-checkout ``make signoff`` with no routed
+       database, GDS, sign-off run or hand-off, so a listed miss could never be released. Demanding hold there
+       brings back the hold buffers that cost the averager compare its setup after routing.
+     - high
+     - The stage prints its verdict on setup, slew and capacitance in every scene (``grt_verdict.txt``).
+       ``GRT_STOP_ON_MISS=1`` stops a trial on a miss. The release build runs through and lists a miss as the
+       project's own item. Hold at the SRAM inputs stays with the ECO.
+     - The verdict line of the 320 um spine's build (runs/yoke_otdr_spine.rst, met at +0.151 ns). The release
+       record is to give the release build's own line; no release 1.1 build has run yet.
+   * - A spare flop held don't-touch stops the tree builder (ODB-0370). A scan-type spare flop is counted by the
+       scan simulation and the floorplan check as a flop in no chain. Tie sharing and ``repair_tie_fanout`` rewire
+       spare inputs.
+     - high
+     - The spare flop is the plain reset flop that synthesis uses, with its clock tied low, so it is no sink of the
+       tree. Spares and their tie nets are held after the supplies are joined, which also keeps the tie repair and
+       the tie sharing off them. The checks count spares apart.
+     - runs/spare_cells.rst: a held spare flop moved onto ``clk`` stops the tree builder, the tied ones do not. On
+       the bank with spares, the floorplan check, the CI check and the scan simulation pass and their cases fail;
+       the top's are to be run on the first build with spares.
+   * - The detour report needs routed SPEF, reads only the nets behind violated pins and has the spine's place
+       fixed, so it cannot judge a floorplan at global route. The router's congestion report lists only
+       overflowing cells.
+     - high
+     - ``make report-grt-floorplan`` reads the router's usage and capacity per routing cell and every net's guides
+       on the global-route database alone, with the spine, the column, the halos and the notch taken from the
+       database. A net that must pass an SRAM gets the detour round the macro in its bound.
+     - runs/yoke_otdr_spine.rst (release 1.0 and the 320 um spine).
+   * - Repair cells keep numbered default names, so the final database alone cannot tell placement, tree,
+       global-route and ECO cells apart, and the target of half the repair cells had no measurable base.
+     - high
+     - ``make report-cell-origin`` classifies cells by differencing the instance sets of consecutive stage
+       databases, removed and resized cells included, and ties the totals out. The same script measures both
+       releases.
+     - runs/release_1_0_baseline.rst (3,428 repair and ECO cells in release 1.0).
+   * - The sign-off runs hold their main figures within 2% of runs/signoff.csv, so a release build of a design that
+       moved its area, wire or power fails the record check and stops ``make signoff`` before the hand-off.
+     - medium
+     - The final design is recorded with ``--record`` on its last development build, and that record is committed
+       before the clean-checkout release build.
+     - To be shown in the release 1.1 record.
