@@ -28,3 +28,10 @@ report-cell-origin-bank:
 	  CELL_ORIGIN_OUT=$(BANK)/reports/cell_origin.txt $(OPENROAD_RUN) scripts/cell_origin.tcl > $(BANK)/cell_origin.log 2>&1 \
 	  || { tail -n 5 $(BANK)/cell_origin.log; exit 1; }
 	cat $(BANK)/reports/cell_origin.txt
+
+# POWER BY GROUP
+# Reads the power figures of the last sign-off runs of both levels and builds nothing.
+SIGNOFF_OUT ?= build/signoff
+.PHONY: report-power-groups
+report-power-groups:
+	$(PYTHON) scripts/power_groups.py $(SIGNOFF_OUT)/yoke_otdr/report.json $(SIGNOFF_OUT)/corr_bank/report.json

@@ -79,9 +79,10 @@ Power by group
 --------------
 
 ``signoff run ... --only power`` on the bank and then on the top of the same build gave the figures
-of the power check on the workload at the typical corner. A run of the power check alone charges
-no power to the bank instances, so the banks are taken from the bank's own run, as the full
-sign-off run of release 1.0 did (72.34 mW).
+of the power check on the workload at the typical corner, and ``make report-power-groups``
+(scripts/power_groups.py) groups them. A run of the power check alone charges no power to the bank
+instances, so each bank is charged its own run's figure, as the full sign-off run of release 1.0
+did (72.34 mW).
 
 ====================================  ==========  =====================================
 group                                 mW          sign-off figure
