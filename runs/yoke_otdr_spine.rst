@@ -76,6 +76,12 @@ routed summary reads -1.216 ns on paths that no sign-off mode has.
   saturating add), because the ECO repaired setup only to the tree's 0.05 ns. The ECO now repairs
   to 0.15 ns (5c73990).
 
+The stop on a miss was run once on the same tree-stage database, with ``GRT_STOP_ON_MISS=1`` and a
+tolerance of -1 ns, which asks for +1 ns. The stage ended as it should, with no grt.odb written and
+its database kept as grt_missed.odb::
+
+    Error: global_route.tcl, 156 global-route criterion missed: setup 0.151 ns (tolerance -1.00 ns), 0 slew and 0 capacitance misses
+
 Pictures: runs/yoke_otdr_routed_1_0.png and runs/yoke_otdr_spine_routed.png (cells by unit),
 runs/yoke_otdr_congestion_1_0.png and runs/yoke_otdr_spine_congestion.png (wires against free
 tracks per routing cell at global route).
