@@ -2,18 +2,18 @@ name,figure,value
 corr_bank,bench_corr_end_ns,1.01624e+06
 corr_bank,bench_corr_start_ns,622618
 corr_bank,bench_trace_cycles,45270
-corr_bank,cell_area_um2,359904
+corr_bank,cell_area_um2,363557
 corr_bank,core_area_um2,626469
 corr_bank,die_area_um2,639053
 corr_bank,excepted_endpoints,0
 corr_bank,exceptions,4
-corr_bank,hold_slack_ns,0.055014
+corr_bank,hold_slack_ns,0.054841
 corr_bank,period_ns,8.695
-corr_bank,power_mw,10.2056
-corr_bank,setup_slack_ns,1.13019
+corr_bank,power_mw,10.2136
+corr_bank,setup_slack_ns,1.0783
 corr_bank,synth_cells,18520
 corr_bank,timed_endpoints,11032
-corr_bank,wire_length_um,882093
+corr_bank,wire_length_um,886072
 yoke_otdr,bench_corr_end_ns,1.01624e+06
 yoke_otdr,bench_corr_start_ns,622618
 yoke_otdr,bench_trace_cycles,45270

@@ -106,6 +106,10 @@ proofs), KLayout with its Python module, Python 3.11 or later, GNU make, and the
 | `make check-mutant-proofs check-mutant-proofs-case` | the proofs of survivors 1, 19, 102 and 110 (about 80 s), and a caught mutant that must fail |
 | `make report-spares` | each level's spare cells with master, place and supply in build/corr_bank/reports/spares.txt and build/yoke_otdr/reports/spares.txt, failing where the groups, their mix, ties, supply or hold differ from the plan (*Yoke-OTDR integration notes*, Spare cells) |
 | `make report-grt-detours` | global-route guide length, half perimeter and routed capacitance of each net left over a limit at the global-route stage, and the vertical guides across the spine, from a built top |
+| `make report-grt-floorplan` | demand against the global router's own capacity by floorplan region, and guide length against the shortest path for every net, from a built top's global-route database (`GRT_FLOORPLAN_DB=` for another) |
+| `make report-cell-origin report-cell-origin-bank` | cells added, removed and resized at each stage by kind, tied out to the final database, with the repair and ECO cells counted together |
+| `make report-power-groups` | power of the clock network, the banks, the SRAMs and the top's logic and wires, from the last sign-off runs' figures |
+| `make top-grt GRT_STOP_ON_MISS=1` | a trial that stops when the global-route stage misses its criterion for detailed routing (setup within 0.1 ns of met in every scene, no slew or capacitance miss); without it the stage prints its verdict and make goes on |
 | `make report-congestion-map` | a map of wires against free tracks per routing cell on Metal2 and Metal4 at the global-route stage (build/yoke_otdr/reports/congestion_map.png), with the spine's highest figures, from a built top |
 
 The averager SRAMs are `RM_IHPSG13_1P_512x64_c2_bm_bist`, of which 48 bits are used, because the kit
