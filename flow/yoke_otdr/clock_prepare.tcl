@@ -82,8 +82,31 @@ puts "clamp enable nets held: $enable_nets"
 # registers spread wider than GATE_SPAN um is cloned: its registers are cut into runs along their
 # longer side, and each run gets its own gate at its centre, with the same clock, enable and test
 # enable. The tree builder then builds a tree behind each gate as it does behind compact ones.
+#
+# A run never holds registers on both sides of an SRAM either. On the first build with the 320 um
+# spine, one run of u_trace_acc's read registers held some in the host band and two in the trace
+# channel above trace store 2, its clone stood in the host band, and the leaf net that climbed
+# round the macro to acc_rdata[18] and [19] read 165 ps of clock slew at typical (limit 150).
+# Registers are keyed by the count of SRAMs below them in their column before they are cut.
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set span_limit [expr {$::env(GATE_SPAN) * 1000}]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc srams_below {x y boxes} {
+  set count 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y1 <= $y} {
+      incr count
+    }
+  }
+  return $count
+}
 set clones 0
 set centred 0
 foreach gate [$block getInsts] {
@@ -119,16 +142,22 @@ foreach gate [$block getInsts] {
   }
 
   set axis [expr {$width >= $height ? 1 : 2}]
-  set groups {}
-  set group {}
-  foreach sink [lsort -integer -index $axis $sinks] {
-    if {[llength $group] && [lindex $sink $axis] - [lindex $group 0 $axis] > $span_limit} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $sink
+  set keyed [dict create]
+  foreach sink $sinks {
+    dict lappend keyed [srams_below [lindex $sink 1] [lindex $sink 2] $sram_boxes] $sink
   }
-  lappend groups $group
+  set groups {}
+  foreach key [lsort -integer [dict keys $keyed]] {
+    set group {}
+    foreach sink [lsort -integer -index $axis [dict get $keyed $key]] {
+      if {[llength $group] && [lindex $sink $axis] - [lindex $group 0 $axis] > $span_limit} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+  }
 
   set index 0
   foreach group $groups {
