@@ -140,7 +140,8 @@ TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0" \
 # met in every scene, with no slew or capacitance miss. GRT_STOP_ON_MISS=1 on make's command line
 # stops a trial there on a miss. The release build runs through and lists a miss.
 TOP_GRT_ENV := REPAIR_MODES="func_on func_off scan_shift" REPAIR_DISPLACEMENT="500 500" \
-  WIRE_CAP_SCALE="slow 1.28 fast 1.01" GRT_REPAIR_MARGIN=30 GRT_SETUP_MARGIN=0.15 GRT_SETUP_TOLERANCE=0.1
+  WIRE_CAP_SCALE="slow 1.28 fast 1.01" GRT_REPAIR_MARGIN=30 GRT_SETUP_MARGIN=0.15 GRT_SETUP_TOLERANCE=0.1 \
+  GRT_ELECTRICAL_BUFFER=sg13g2_buf_8
 GRT_STOP_ON_MISS ?= 0
 
 # ANTENNA ROUNDS, FILL AND EXTRACTION

@@ -116,6 +116,22 @@ foreach round {1 2} {
   estimate_parasitics -global_routing
   write_scene_summary repaired_$round
 }
+
+# LEFTOVER PINS
+# repair_design keeps each cell's footprint here, so a weak driver stays weak: on 4b4d6c1 the
+# sg13g2_buf_1 place7461 still drove averager 1's A_BM[11:14] at 0.67 ns against their 0.60 ns
+# after both rounds. Pins still over a limit get their drivers sized, or a buffer, as in the ECO
+# (flow/electrical.tcl), and the changed nets are routed again.
+if {[llength [electrical_misses]]} {
+  set masters_before [cell_masters $block]
+  global_route -start_incremental
+  electrical_repair 1 $::env(GRT_REPAIR_MARGIN) $::env(GRT_ELECTRICAL_BUFFER) $reports/repaired_electrical_sizing.txt \
+    grt_electrical
+  legalize_changed $block $masters_before $::env(REPAIR_DISPLACEMENT)
+  global_route -end_incremental -congestion_report_file $reports/repaired_congestion_3.rpt
+  estimate_parasitics -global_routing
+  write_scene_summary repaired_3
+}
 global_connect
 
 # REPORTS
