@@ -3,6 +3,7 @@ source flow/scenes.tcl
 source flow/route_steps.tcl
 source flow/legalize.tcl
 source flow/electrical.tcl
+source flow/electrical_guard.tcl
 source flow/yoke_otdr/antenna_nets.tcl
 
 # SCENES

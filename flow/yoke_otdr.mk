@@ -163,8 +163,11 @@ TOP_FINISH_ENV := ANTENNA_ROUNDS=2 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g
 # miss at a macro input more than 150 um from its driver gets the buffer beside the macro's pins
 # instead: on ef83869 the write data of averager SRAM 3 came from above the macro, and 860 um of
 # wire round it kept A_DIN[23] at 0.621 ns against 0.595 after two rounds had sized its driver.
+# Pins within 3% of a limit are repaired as well (flow/electrical_guard.tcl), because sign-off's own
+# extraction read a pin 0.3% over that the ECO's had left at its limit.
 TOP_ECO_ENV := ECO_MODES="func_on func_off scan_shift" SETUP_MARGIN=0.15 HOLD_MARGIN=0.08 ANTENNA_ROUNDS=2 \
-  ECO_ELECTRICAL_ROUNDS=3 ECO_ELECTRICAL_MARGIN=20 ECO_ELECTRICAL_BUFFER=sg13g2_buf_8 ECO_ELECTRICAL_FAR=150
+  ECO_ELECTRICAL_ROUNDS=3 ECO_ELECTRICAL_MARGIN=20 ECO_ELECTRICAL_BUFFER=sg13g2_buf_8 ECO_ELECTRICAL_FAR=150 \
+  ECO_ELECTRICAL_GUARD=3
 
 # SECOND ECO ROUND
 # The first round's route changes what it repaired on: on a849699 its reroute doubled the wire of
@@ -239,8 +242,8 @@ $(TOP)/stamps/route_finish: FORCE
 	$(call stamp,flow/load.tcl flow/yoke_otdr/route_finish.tcl flow/yoke_otdr/antenna_nets.tcl flow/route_finish.tcl \
 	  flow/route_summary.tcl flow/route_steps.tcl $(TOP_SDC),$(TOP_PLACE_ENV) $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(DONT_USE))
 # Both ECO rounds run the same scripts.
-TOP_ECO_FILES := flow/load.tcl flow/eco.tcl flow/electrical.tcl flow/yoke_otdr/antenna_nets.tcl flow/scenes.tcl \
-  flow/route_steps.tcl flow/legalize.tcl $(TOP_SDC)
+TOP_ECO_FILES := flow/load.tcl flow/eco.tcl flow/electrical.tcl flow/electrical_guard.tcl \
+  flow/yoke_otdr/antenna_nets.tcl flow/scenes.tcl flow/route_steps.tcl flow/legalize.tcl $(TOP_SDC)
 $(TOP)/stamps/eco: FORCE
 	$(call stamp,$(TOP_ECO_FILES),$(TOP_PLACE_ENV) \
 	  $(TOP_ROUTE_ENV) $(TOP_FINISH_ENV) $(TOP_ECO_ENV) $(DONT_USE))

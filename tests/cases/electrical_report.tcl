@@ -39,3 +39,43 @@ if {![catch {electrical_misses} message]} {
   exit 1
 }
 puts "electrical case: the reader stopped on the bad line: $message"
+
+# NEAR MISSES
+# The ECO's reader of the timer's full lists (flow/electrical_guard.tcl) keeps the pins within the
+# guard of their limit and must stop on a line of unknown form.
+source flow/electrical_guard.tcl
+set ::env(ECO_ELECTRICAL_GUARD) 3
+set ::case_report ""
+set ::case_list ""
+proc sta::scenes {} {
+  return {}
+}
+proc sta::report_slew_checks {args} {
+}
+proc sta::report_capacitance_checks {args} {
+  puts -nonewline $::case_list
+}
+
+set near "max capacitance
+
+Pin                                    Limit     Cap   Slack
+------------------------------------------------------------
+place7966/X                             0.30    0.30   -0.00 (VIOLATED)
+place7223/X                             0.30    0.29    0.01 (MET)
+"
+set ::case_list $near
+set misses [electrical_misses]
+if {$misses ne [list [list cap place7966/X 0.30 0.30]]} {
+  puts "electrical case: full list read as: $misses"
+  exit 1
+}
+puts "electrical case: full list read as 1 pin within the guard"
+
+set ::case_list "$near
+place7223/X                             0.30    0.29    0.01 (MET) extra
+"
+if {![catch {electrical_misses} message]} {
+  puts "electrical case: the full-list reader passed a line of unknown form"
+  exit 1
+}
+puts "electrical case: the full-list reader stopped on the bad line: $message"
