@@ -2,9 +2,9 @@
 
 Usage: power_groups.py TOP_REPORT BANK_REPORT [BANKS]
 TOP_REPORT and BANK_REPORT are the report.json files of the top's and the bank's sign-off runs.
-A run of the power check alone charges the bank instances nothing, so each of the BANKS copies
-(default 4) is charged the bank run's power_mw. Fails when a file or a figure is missing, or when
-the groups do not add up to the top's power_mw.
+A whole sign-off run counts each of the BANKS copies (default 4) at the bank run's power_mw in its
+macro group. A run of the power check alone charges them nothing, and they are added here. Fails
+when a file or a figure is missing, or when the groups do not add up to the top's power_mw.
 """
 import json
 import sys
@@ -43,15 +43,19 @@ def main():
     if abs(own - total) > 0.001 * total:
         sys.exit(f"groups add up to {own:.3f} mW, the top's power_mw is {total:.3f} mW")
 
+    # The banks are in the macro group when the run charged them, and the SRAMs alone are far
+    # below one bank.
+    charged = macros >= banks * bank_power * 0.99
+    srams = macros - banks * bank_power if charged else macros
     rows = [
         ("clock network", clock),
         (f"{banks} banks at {bank_power:.3f} mW", banks * bank_power),
-        ("SRAMs", macros),
+        ("SRAMs", srams),
         ("top logic and wires", logic + pads),
     ]
     for name, value in rows:
         print(f"{name:<32} {value:8.2f} mW")
-    print(f"{'total':<32} {total + banks * bank_power:8.2f} mW")
+    print(f"{'total':<32} {total if charged else total + banks * bank_power:8.2f} mW")
     print(f"{'switching (wires and pins)':<32} {figure(top, top_path, 'switching_power_mw'):8.2f} mW of the top's own")
 
 
