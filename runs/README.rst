@@ -417,6 +417,24 @@ DRC counts come from routing.
      - 0
      - 0
      - 510,496
+   * - `release_1_1_development`_ (32aa5e0, D3, ``yoke_otdr`` sign-off run, failed electrical on one pin)
+     - yoke_otdr
+     - ECO, GDS, SIGNOFF FAIL
+     - +0.537
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 516,805
+   * - `release_1_1_development`_ (94c4ce6, D4, ``yoke_otdr`` sign-off run, recorded)
+     - yoke_otdr
+     - ECO, GDS, SIGNOFF PASS
+     - +0.538
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 516,835
 
 .. _first_synthesis: first_synthesis.rst
 .. _yoke_otdr_macro_slew: yoke_otdr_macro_slew.rst
@@ -440,3 +458,4 @@ DRC counts come from routing.
 .. _corr_bank_routed: corr_bank_routed.rst
 .. _spare_cells: spare_cells.rst
 .. _yoke_otdr_spine: yoke_otdr_spine.rst
+.. _release_1_1_development: release_1_1_development.rst

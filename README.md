@@ -9,7 +9,7 @@ supply `VDD_COR`. Results accumulate in a 2,048-bin trace that the host reads ov
 slave on its own 100 MHz clock. The top level `yoke_otdr` holds nine SRAMs and everything else on
 `VDD_AON`.
 
-![Routed yoke_otdr](runs/yoke_otdr_routed.png)
+![Routed yoke_otdr, release 1.0, cells by unit](runs/yoke_otdr_routed_1_0.png)
 
 Both levels are signed off. Release 1.0 is commit 43d8eee: `make signoff` built both levels from a
 clean checkout, and `signoff run ... --release` gives SIGNOFF PASS for `corr_bank` (29 checks) and
@@ -17,6 +17,13 @@ for `yoke_otdr` (31 checks), with signoff/pending empty and the project's own ch
 (runs/release_1_0.rst). The top meets setup by +0.016 ns and hold by +0.076 ns in sign-off, and by
 +0.016 and +0.031 ns across both levels in flat timing. A second `make signoff` from a clean
 checkout of 44da588, run in one pass, gave the same verdicts, figures and final netlists.
+
+Release 1.1 is in progress on main and not yet released. It keeps the RTL, the outline, the pins
+and the mission targets, moves the SRAM column 160 um to the right so that the spine between the
+banks and the SRAMs is 320 um wide, adds spare cells to both levels for metal-only changes, and
+makes the global-route stage judge itself against its criterion for detailed routing. Its
+development builds and their figures are in runs/release_1_1_development.rst, and the targets of
+this release against release 1.0 are below. The release build from a clean checkout has not run.
 
 ## Targets and results
 
@@ -54,6 +61,27 @@ Drop scales with current, so the sums at 1.25 times the power are 1.25 times tho
 bank cell sees `VDD_COR` and `VSS`, 0.97% in all at 1.25 times the power; a top cell sees `VDD_AON`
 and `VSS`, 1.13%.
 
+## Release 1.1 targets
+
+Release 1.1 figures come from its last development build (runs/release_1_1_development.rst, D4
+on 94c4ce6): `signoff run ... --record` gave SIGNOFF PASS for `yoke_otdr` (30 checks) and for
+`corr_bank` with spares (28 checks), recorded in runs/signoff.csv, and `make check-flat-timing`
+passed in every mode. Release 1.0's come from its release build and the rebuild of its databases
+(runs/release_1_0_baseline.rst).
+
+| Target of release 1.1 | Release 1.0 | Release 1.1 development | Status |
+|---|---|---|---|
+| Global-route stage: setup within 0.1 ns of met in every scene, no slew or capacitance miss | -1.833 ns, 38 rows over a limit | +0.135 ns, none | met |
+| Routed database before the ECO: setup within 0.1 ns of met, no slew or capacitance miss | -0.679 ns, 19 nets | +0.511 ns, 4 nets | missed on 4 nets |
+| Top setup at sign-off, slow corner, `func_on` and `func_off`: at least +0.10 ns | +0.016 ns | +0.538 ns (in `func_on` and `func_off`) | met |
+| Hold at both corners: at least 0 | +0.076 ns | +0.070 ns (fast) | met |
+| Flat timing across both levels: setup at least +0.10 ns in every mode, hold at least 0 | +0.016 / +0.031 ns | +0.538 / +0.040 ns, every mode passing | met |
+| Repair and ECO cells after synthesis: at most half of release 1.0's | 3,428 | 2,690 | missed |
+| Top final cells, spares apart: below release 1.0's | 28,974 | 28,193 (and 364 spare cells) | met |
+| Top power on the workload: below release 1.0's | 72.34 mW | 72.48 mW (clock network 18.31 against 17.75) | missed by 0.14 mW |
+| Spare cells, about 1% of each level, bank utilization 58% within one point | none | 231 gates in the bank at 58.0%, 286 in the top | met |
+| Spine: at most about 85% of capacity in every routing cell, no net detoured by congestion | 2,129 Metal2 cells over 85%, 78 nets | 2,597 of twice as many cells, 6 nets | missed |
+
 ## Closed and open
 
 Closed: specification and interface (doc/), bit-exact model (model/), the RTL, the self-checking
@@ -73,19 +101,24 @@ Open:
 - mutant survivor 29 (the code store's run flag set at a stop) is argued unobservable at the
   ports, not proved. Its proof on the sequencer, code store, broadcast and four banks stayed
   undecided by k-induction and by PDR in 900 s (runs/mutant_proofs.rst);
-- the global-route stage ends short of its own criterion for detailed routing (-1.833 ns of setup
-  and 37 pins over a limit on the release build), and make goes on; the ECO rounds close what it
-  leaves. Every net behind those pins has 3.2 to 4.5 mm of global-route guides for a half perimeter
-  under 1 mm. Ten of them, u_canceller.update_q[3][7] on the worst path among them, are routed at 93
-  to 210 fF, and ten between long-wire buffers in the spine at 572 to 919 fF, at the height where
-  the spine's vertical routes are fullest. A third repair round, tried outside the flow, ended at
-  -2.189 ns after its own reroute (runs/yoke_otdr_grt_detours.rst, `make report-grt-detours`);
-- one leaf net of the region tree in the top band (clknet_4_11__leaf_clknet_region_band_6_regs)
-  runs round the notch's corner, because the notch is not yet one of the obstacles that the
-  regions and branches keep clear of (runs/yoke_otdr_clock_regions.rst);
-- the bank-output walk is written three times (capture registers, clock preparation, diodes
-  before routing). Merging them changes the placement, tree and global-route stages, so it waits
-  for a build that reruns them.
+- release 1.1 has development builds only (runs/release_1_1_development.rst). Its release build
+  from a clean checkout, the hand-off and the release runs have not run, and its own checks ran
+  on the development build in part (`check-upf`, `check-scan` with its case, `check-reset-x`,
+  `check-floorplan`, `report-spares`, `check-electrical-case`, `check-flat-timing`); the netlist
+  power simulations and the other failing cases did not;
+- in release 1.0 (43d8eee) the global-route stage ended short of its own criterion (-1.833 ns, 38
+  rows over a limit), one leaf net of the top band ran round the notch's corner, and the
+  bank-output walk was written three times. The flow on main fixes all three (54f3ea7): the
+  stage meets its criterion on the development builds (+0.135 ns, no pin over a limit), the notch
+  is an obstacle with a clock region of its own under its floor, and the walk is one pair of
+  procedures (flow/yoke_otdr/bank_pins.tcl);
+- targets of release 1.1 still missed on its last development build, each with its cause in the
+  development record: the repair and ECO cells (2,690 against at most 1,714; the kit's fanout
+  limit of 8 alone asks for about 1,080 buffers at global placement), the top's power (72.48 mW
+  against below 72.34 mW, the clock network 0.56 mW higher), the routed database before the ECO
+  (4 nets up to 1.12 times a slew limit, where none is asked), the spine's Metal2 (a fifth of its
+  routing cells over 85% of capacity, local wiring among its cells) and 6 nets still detoured by
+  congestion at global route.
 
 ## Use
 
