@@ -76,8 +76,8 @@ passed in every mode. Release 1.0's come from its release build and the rebuild 
 | Top setup at sign-off, slow corner, `func_on` and `func_off`: at least +0.10 ns | +0.016 ns | +0.538 ns (in `func_on` and `func_off`) | met |
 | Hold at both corners: at least 0 | +0.076 ns | +0.070 ns (fast) | met |
 | Flat timing across both levels: setup at least +0.10 ns in every mode, hold at least 0 | +0.016 / +0.031 ns | +0.538 / +0.040 ns, every mode passing | met |
-| Repair and ECO cells after synthesis: at most half of release 1.0's | 3,428 | 2,690 | missed |
-| Top final cells, spares apart: below release 1.0's | 28,974 | 28,193 (and 364 spare cells) | met |
+| Repair and ECO cells after synthesis: at most half of release 1.0's | 3,428 | 2,691 | missed |
+| Top final cells, spares apart: below release 1.0's | 28,974 | 28,195 (and 364 spare cells) | met |
 | Top power on the workload: below release 1.0's | 72.34 mW | 72.48 mW (clock network 18.31 against 17.75) | missed by 0.14 mW |
 | Spare cells, about 1% of each level, bank utilization 58% within one point | none | 231 gates in the bank at 58.0%, 286 in the top | met |
 | Spine: at most about 85% of capacity in every routing cell, no net detoured by congestion | 2,129 Metal2 cells over 85%, 78 nets | 2,597 of twice as many cells, 6 nets | missed |
@@ -109,11 +109,12 @@ Open:
 - in release 1.0 (43d8eee) the global-route stage ended short of its own criterion (-1.833 ns, 38
   rows over a limit), one leaf net of the top band ran round the notch's corner, and the
   bank-output walk was written three times. The flow on main fixes all three (54f3ea7): the
-  stage meets its criterion on the development builds (+0.135 ns, no pin over a limit), the notch
+  stage meets its criterion on the last development build (+0.135 ns, no pin over a limit; one
+  earlier build missed it by 4 pins, which the stage's leftover repair now sizes), the notch
   is an obstacle with a clock region of its own under its floor, and the walk is one pair of
   procedures (flow/yoke_otdr/bank_pins.tcl);
 - targets of release 1.1 still missed on its last development build, each with its cause in the
-  development record: the repair and ECO cells (2,690 against at most 1,714; the kit's fanout
+  development record: the repair and ECO cells (2,691 against at most 1,714; the kit's fanout
   limit of 8 alone asks for about 1,080 buffers at global placement), the top's power (72.48 mW
   against below 72.34 mW, the clock network 0.56 mW higher), the routed database before the ECO
   (4 nets up to 1.12 times a slew limit, where none is asked), the spine's Metal2 (a fifth of its
