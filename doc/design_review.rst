@@ -212,8 +212,9 @@ released design and the sign-off command's notes. Each fault below was fixed in 
      - The stage prints its verdict on setup, slew and capacitance in every scene (``grt_verdict.txt``).
        ``GRT_STOP_ON_MISS=1`` stops a trial on a miss. The release build runs through and lists a miss as the
        project's own item. Hold at the SRAM inputs stays with the ECO.
-     - The verdict line of the 320 um spine's build (runs/yoke_otdr_spine.rst, met at +0.151 ns). The release
-       record is to give the release build's own line; no release 1.1 build has run yet.
+     - The verdict lines of the development builds (runs/yoke_otdr_spine.rst, runs/release_1_1_development.rst):
+       met at +0.151 and +0.135 ns, and missed once by 4 pins, which the stage's leftover repair now sizes. The
+       stop on a miss was seen once. No release 1.1 build has run yet.
    * - A spare flop held don't-touch stops the tree builder (ODB-0370). A scan-type spare flop is counted by the
        scan simulation and the floorplan check as a flop in no chain. Tie sharing and ``repair_tie_fanout`` rewire
        spare inputs.
@@ -222,8 +223,9 @@ released design and the sign-off command's notes. Each fault below was fixed in 
        tree. Spares and their tie nets are held after the supplies are joined, which also keeps the tie repair and
        the tie sharing off them. The checks count spares apart.
      - runs/spare_cells.rst: a held spare flop moved onto ``clk`` stops the tree builder, the tied ones do not. On
-       the bank with spares, the floorplan check, the CI check and the scan simulation pass and their cases fail;
-       the top's are to be run on the first build with spares.
+       the bank with spares, the floorplan check, the CI check and the scan simulation pass and their cases fail.
+       On the top's last development build (runs/release_1_1_development.rst, D4) the tree stage ran with the held
+       spares, and the scan simulation and ``make report-spares`` pass.
    * - The detour report needs routed SPEF, reads only the nets behind violated pins and has the spine's place
        fixed, so it cannot judge a floorplan at global route. The router's congestion report lists only
        overflowing cells.
@@ -244,4 +246,5 @@ released design and the sign-off command's notes. Each fault below was fixed in 
      - medium
      - The final design is recorded with ``--record`` on its last development build, and that record is committed
        before the clean-checkout release build.
-     - To be shown in the release 1.1 record.
+     - The bank with spares and the top's last development build are recorded in runs/signoff.csv
+       (runs/release_1_1_development.rst). The release build is to show that its runs hold to them.
