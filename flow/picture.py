@@ -272,13 +272,21 @@ BANK_UNITS = [
 ]
 
 
-def bank_class(name, master):
+def common_class(name, master):
+    """Spare, tie and clock cells, which both levels draw alike, or None."""
     if name.lower().startswith("spare"):
-        return "SPARE CELLS", "stop"
+        return "spare cells"
     if master.startswith("sg13g2_tie"):
-        return "TIE CELLS", "stop"
+        return "tie cells"
     if name.startswith(("clkbuf", "clkload", "delaybuf")) or re.match(r"sg13g2_s?lgcp", master):
-        return "CLOCK TREE", "stop"
+        return "clock tree"
+    return None
+
+
+def bank_class(name, master):
+    common = common_class(name, master)
+    if common:
+        return common.upper(), "stop"
     lane = re.match(r"g_lane\[(\d+)\]", name)
     if lane:
         index = int(lane.group(1))

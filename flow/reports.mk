@@ -13,21 +13,21 @@ CELL_ORIGIN_SPARES ?=
 
 .PHONY: report-cell-origin report-cell-origin-bank
 
+# $(call cell_origin,LEVEL_ENV,LEVEL_DIR,DATABASES)
+define cell_origin
+mkdir -p $(2)/reports
+rm -f $(2)/reports/cell_origin.txt
+$(1) CELL_ORIGIN_DBS="$(3)" CELL_ORIGIN_SPARES="$(CELL_ORIGIN_SPARES)" \
+  CELL_ORIGIN_OUT=$(2)/reports/cell_origin.txt $(OPENROAD_RUN) scripts/cell_origin.tcl > $(2)/cell_origin.log 2>&1 \
+  || { tail -n 5 $(2)/cell_origin.log; exit 1; }
+cat $(2)/reports/cell_origin.txt
+endef
+
 report-cell-origin:
-	mkdir -p $(TOP)/reports
-	rm -f $(TOP)/reports/cell_origin.txt
-	$(TOP_ENV) CELL_ORIGIN_DBS="$(CELL_ORIGIN_TOP_DBS)" CELL_ORIGIN_SPARES="$(CELL_ORIGIN_SPARES)" \
-	  CELL_ORIGIN_OUT=$(TOP)/reports/cell_origin.txt $(OPENROAD_RUN) scripts/cell_origin.tcl > $(TOP)/cell_origin.log 2>&1 \
-	  || { tail -n 5 $(TOP)/cell_origin.log; exit 1; }
-	cat $(TOP)/reports/cell_origin.txt
+	$(call cell_origin,$(TOP_ENV),$(TOP),$(CELL_ORIGIN_TOP_DBS))
 
 report-cell-origin-bank:
-	mkdir -p $(BANK)/reports
-	rm -f $(BANK)/reports/cell_origin.txt
-	$(BANK_ENV) CELL_ORIGIN_DBS="$(CELL_ORIGIN_BANK_DBS)" CELL_ORIGIN_SPARES="$(CELL_ORIGIN_SPARES)" \
-	  CELL_ORIGIN_OUT=$(BANK)/reports/cell_origin.txt $(OPENROAD_RUN) scripts/cell_origin.tcl > $(BANK)/cell_origin.log 2>&1 \
-	  || { tail -n 5 $(BANK)/cell_origin.log; exit 1; }
-	cat $(BANK)/reports/cell_origin.txt
+	$(call cell_origin,$(BANK_ENV),$(BANK),$(CELL_ORIGIN_BANK_DBS))
 
 # POWER BY GROUP
 # Reads the power figures of the last sign-off runs of both levels and builds nothing.

@@ -32,12 +32,9 @@ UNIT_NAMES = tuple(label for label, colour in UNITS if label.startswith("u_"))
 
 
 def top_class(name, master):
-    if name.lower().startswith("spare"):
-        return "spare cells", "stop"
-    if master.startswith("sg13g2_tie"):
-        return "tie cells", "stop"
-    if name.startswith(("clkbuf", "clkload", "delaybuf")) or re.match(r"sg13g2_s?lgcp", master):
-        return "clock tree", "stop"
+    common = picture.common_class(name, master)
+    if common:
+        return common, "stop"
     if picture.REPAIR.match(name):
         return "repair and hold buffers", "through"
     if re.match(r"eco\d*_", name):
