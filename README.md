@@ -91,7 +91,8 @@ a stuck read bit in each macro), coverage, mutants, the constraints for `func_on
 checkout, the hand-off views and the integration notes. The own checks pass on the release build:
 `check-upf`, `check-scan`, `check-reset-x`, `check-power-sim`, `check-power-sim-banks`,
 `check-floorplan` and `check-flat-timing`, each failing on its case, and `check-electrical-case`.
-signoff/pending is empty. Four of the five mutants that survive the benches (1, 19, 102 and 110)
+signoff/pending was empty for release 1.0. It now lists the four targets of release 1.1 that its
+last development build misses, as the project's own items with their figures. Four of the five mutants that survive the benches (1, 19, 102 and 110)
 are proved unobservable by k-induction on the smallest group of units that masks each
 (`make check-mutant-proofs`, in CI, with a caught mutant as its failing case), two of them under
 stated assumptions on the AHB-Lite reset rule and on the bridge's request spacing
