@@ -209,15 +209,15 @@ Clocks and resets
      - 40 ns
      - Core clock. It reaches the top's registers 2.97 to 5.08 ns after the pin (mean 3.75 ns) at the slow corner
    * - ``hclk``
-     - 10.0 ns (100 MHz)
+     - 10.0 ns (100 MHz) or longer
      - 40 ns
      - Fabric clock for the AHB-Lite slave, asynchronous to ``clk``
    * - ``rst_n``
-     - low for at least 40 ns
+     - low for at least 40 ns at any ``hclk`` frequency
      -
      - Core reset, asserted asynchronously, released through a synchronizer
    * - ``hresetn``
-     - low for at least 40 ns
+     - low for at least 40 ns at any ``hclk`` frequency
      -
      - Fabric reset, asserted asynchronously, released through a synchronizer
 

@@ -88,7 +88,8 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a synchronizer in their own clock domain. Each must be
-held low for at least 40 ns, which covers four cycles of both clocks.
+held low for at least 40 ns at any ``hclk`` frequency. Nothing that a reset clears needs an ``hclk`` edge inside the
+pulse.
 
 - ``rst_n`` alone clears all core logic, including the pending half of any host transfer, closes the clamps, drops
   ``cor_pwr_req`` and holds the banks in reset with their clocks stopped. The contents of all nine SRAMs are undefined

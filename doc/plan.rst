@@ -418,21 +418,26 @@ shift edge, as it moves the scan inputs, and the reset must be removed at every 
 period. The first routed top reached the farthest bank lane 10.34 ns after the pin, which missed the earlier 8 ns
 bound and meets this one.
 
-Each reset must be held low for at least 40 ns, which is four ``hclk`` periods and 4.6 ``clk`` periods. The design
-needs at most one cycle of each clock inside the pulse, and the figure covers every part that a reset must clear.
+Each reset must be held low for at least 40 ns at any ``hclk`` frequency, which is 4.6 ``clk`` periods. The design
+needs at most one ``clk`` cycle and no ``hclk`` edge inside the pulse, and the figure covers every part that a reset
+must clear.
 
 - Flops. Every flop with a reset clears on the asynchronous assertion, with no clock. Each reset synchronizer releases
   on the second edge of its own clock after the reset rises.
 - Clock gates. A gate's latch is transparent while its clock is low, so one low phase inside the pulse loads the
-  cleared enable before the reset ends. The pulse holds at least three low phases of each clock.
+  cleared enable before the reset ends. Every clock gate is on ``clk``, and the pulse holds at least three of its low
+  phases.
 - Pipelines. Registers without a reset hold data only, and each is read behind a valid bit, marker or sequencer state
   that does reset, so no pipeline needs clock edges to come out clean.
 - The bridge handshake. The fabric side sees ``rst_n`` at once through its own reset synchronizer (asynchronous
-  assertion), ends the transfer in flight with ERROR and drops its request at the next ``hclk`` edge, inside the pulse.
-  The core side's request synchronizer and acknowledge both reset to 1. After its release the core side therefore
-  waits to see the request low and never replays a request from before the reset, and the fabric side raises no new
-  request until it sees the acknowledge low. The fabric side's acknowledge synchronizer resets to 1 for the same reason,
-  so after ``hresetn`` a request still being served in the core is never taken for a new one.
+  assertion), which holds it until the second ``hclk`` edge after ``rst_n`` rises. The slave registers that flag once,
+  so it ends the transfer in flight with ERROR and drops its request at the second ``hclk`` edge after ``rst_n``
+  falls. That edge lies inside a 40 ns pulse only while ``hclk`` runs at 50 MHz or more, and a later fall is covered
+  by the core side's wait for a low request. The core side's request synchronizer and acknowledge both reset to 1.
+  After its release the core side therefore waits to see the request low and never replays a request from before the
+  reset, and the fabric side raises no new request until it sees the acknowledge low. The fabric side's acknowledge
+  synchronizer resets to 1 for the same reason, so after ``hresetn`` a request still being served in the core is never
+  taken for a new one.
 
 Power domains
 -------------
