@@ -489,6 +489,42 @@ DRC counts come from routing.
      - 0
      - 0
      - 519,595
+   * - `release_1_2_signoff`_ (2ea14d6, clean checkout, ``corr_bank`` sign-off run)
+     - corr_bank
+     - GDS, SIGNOFF PASS
+     - +1.078
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 363,557
+   * - `release_1_2_signoff`_ (2ea14d6, clean checkout, global route)
+     - yoke_otdr
+     - global route
+     - +0.117
+     - 0
+     -
+     - 0
+     -
+     -
+   * - `release_1_2_signoff`_ (2ea14d6, clean checkout, routed, before the ECO)
+     - yoke_otdr
+     - detailed route
+     - -0.583
+     - -8.359
+     - -0.014
+     - 0
+     - 0
+     -
+   * - `release_1_2_signoff`_ (2ea14d6, clean checkout, ``yoke_otdr`` sign-off run)
+     - yoke_otdr
+     - rail pads, GDS, SIGNOFF PASS
+     - +0.533
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 519,595
 
 .. _first_synthesis: first_synthesis.rst
 .. _yoke_otdr_macro_slew: yoke_otdr_macro_slew.rst
@@ -515,3 +551,4 @@ DRC counts come from routing.
 .. _release_1_1_development: release_1_1_development.rst
 .. _yoke_otdr_pass_ir: yoke_otdr_pass_ir.rst
 .. _release_1_2: release_1_2.rst
+.. _release_1_2_signoff: release_1_2_signoff.rst

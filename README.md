@@ -15,10 +15,11 @@ Release 1.2 is on main. It repairs eight RTL defects found against the interface
 (the canceller's update, a sample strobe against ABORT, the end of averaging and of a clear in
 STATUS, HREADYOUT during hresetn, and the power-loss and core-reset crossings), judges static IR
 drop at the power of a correlation pass as the specification asks, with TopMetal1 straps of 30 um
-in the top, and closes gaps in the documents (runs/release_1_2.rst). The top was laid out again
-from the repaired RTL (commit 2c36c7d, with the rail-pad stage of 6f8baf7 after its second ECO
-round), and the bank's databases come from its unchanged RTL and flow. The signed-off status of
-each level on that build is under Release below.
+in the top, and closes gaps in the documents (runs/release_1_2.rst). The design on main is signed
+off: `make signoff` on a clean checkout of 2ea14d6 rebuilt both levels from RTL to GDS and gave
+SIGNOFF PASS at both, and every own check passed (runs/release_1_2_signoff.rst). Later commits
+change documents and records only. Four targets that release 1.1 set itself are still missed, and
+are listed under Closed and open.
 
 Release 1.0 is commit 43d8eee (runs/release_1_0.rst). Release 1.1 (the 320 um spine, spare cells
 and the global-route stage's verdict) had development builds only (runs/release_1_1_development.rst),
@@ -26,27 +27,28 @@ and its flow is the one that release 1.2 was built with.
 
 ## Targets and results
 
-Every figure comes from the release 1.2 build (runs/release_1_2.rst): the bank's sign-off run
-(`--record`, SIGNOFF PASS, 28 checks), the top's sign-off run on its final database and the own
-checks on the final netlists, unless a row names another run.
+Every figure comes from `make signoff` on a clean checkout of 2ea14d6 (runs/release_1_2_signoff.rst):
+the sign-off runs of both levels within it (SIGNOFF PASS, 29 and 31 checks), flat timing and the
+own checks on the final netlists, unless a row names another run. The earlier release 1.2 build
+gave the same figures.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.695 ns, setup uncertainty 0.26 ns | corr_bank +1.078 ns; yoke_otdr +0.533 ns in `func_on` and `func_off`, +3.592 ns in `scan_shift` | sign-off runs, release 1.2 build |
-| Hold, slow and fast corners | 0.05 ns uncertainty | corr_bank +0.055 ns; yoke_otdr +0.076 ns at fast and +0.239 ns at slow; across both levels +0.055 ns at slow and +0.058 ns at fast, setup +0.533 ns, every mode passing | sign-off runs and `make check-flat-timing`, release 1.2 build |
-| Slew, capacitance, fanout | the kit's and the macros' limits | every pin within its limit at both levels, in every mode and corner | sign-off runs, release 1.2 build |
+| Core clock, slow corner | 8.695 ns, setup uncertainty 0.26 ns | corr_bank +1.078 ns; yoke_otdr +0.533 ns in `func_on` and `func_off`, +3.592 ns in `scan_shift` | sign-off runs, `make signoff` of 2ea14d6 |
+| Hold, slow and fast corners | 0.05 ns uncertainty | corr_bank +0.055 ns; yoke_otdr +0.076 ns at fast and +0.239 ns at slow; across both levels +0.055 ns at slow and +0.058 ns at fast, setup +0.533 ns, every mode passing | sign-off runs and `make check-flat-timing`, `make signoff` of 2ea14d6 |
+| Slew, capacitance, fanout | the kit's and the macros' limits | every pin within its limit at both levels, in every mode and corner | sign-off runs, `make signoff` of 2ea14d6 |
 | Trace time | at most 46,464 cycles | 45,270 cycles at 24 lanes (22 passes) | bench run `test=workload` in the sign-off runs |
-| I/O budgets (3.5 in, 3.9 out, 5.0 AHB) | in the SDC from the mean clock arrival | sdc, constrained and exceptions pass in every mode; port skew 0.176 ns at most (limit 0.5) | top sign-off run, release 1.2 build |
-| Partition utilization | 58% | 58.0% routed | bank sign-off run, release 1.2 build |
+| I/O budgets (3.5 in, 3.9 out, 5.0 AHB) | in the SDC from the mean clock arrival | sdc, constrained and exceptions pass in every mode; port skew 0.176 ns at most (limit 0.5) | top sign-off run, `make signoff` of 2ea14d6 |
+| Partition utilization | 58% | 58.0% routed | bank sign-off run, `make signoff` of 2ea14d6 |
 | Channels between partitions | at most 30 um | 29.86 um | runs/yoke_otdr_placed.rst |
-| Outline | bank 1,205.76 x 530 um, top 2,500 x 2,209.58 um | both at their outline (goals pass) | sign-off runs, release 1.2 build |
-| Static IR drop | 2% at 1.25 x the power of a correlation pass with trace readout (0.6% bank, 1.0% top) | every rail within its share at both levels, see below | sign-off runs, release 1.2 build |
-| Unclamped partition outputs | zero | zero (`make check-upf`: 160 clamp inputs on 27 enable nets); the check fails on its case | `make check-upf`, release 1.2 build |
-| Netlist power simulation with `VDD_COR` off | no `VDD_AON` flop unknown, first trace matches | passes with the banks from RTL and with the banks as their final netlist (3,989 `VDD_AON` state cells watched, 0 unknown, 2,048 of 2,048 first-trace bins matching) | `make check-power-sim`, `make check-power-sim-banks`, release 1.2 build |
-| Scan shift at 25 MHz, no chain across domains | every chain flushed, `cor_pwr_req` and bank resets steady | passes on the final netlists; crossings pass | `make check-scan`, top sign-off run, release 1.2 build |
-| Memory BIST for all nine macros on the final netlist | every macro flagged by its own fault | `mbist_fault` passes in the final-netlist bench | gatesim in the top sign-off run, release 1.2 build |
-| Cells | bank 28,000, top 30,000 locked | bank 18,520; top own logic 20,598 at synthesis, 28,906 placed with tree, repair, ECO and spare cells | sign-off runs, release 1.2 build |
-| Power | a correlation pass with trace readout | 136.58 mW at the typical corner (clock 18.87 mW), the four banks at 25.94 mW each included | top sign-off run, release 1.2 build |
+| Outline | bank 1,205.76 x 530 um, top 2,500 x 2,209.58 um | both at their outline (goals pass) | sign-off runs, `make signoff` of 2ea14d6 |
+| Static IR drop | 2% at 1.25 x the power of a correlation pass with trace readout (0.6% bank, 1.0% top) | every rail within its share at both levels, see below | sign-off runs, `make signoff` of 2ea14d6 |
+| Unclamped partition outputs | zero | zero (`make check-upf`: 160 clamp inputs on 27 enable nets); the check fails on its case | `make check-upf`, `make signoff` of 2ea14d6 |
+| Netlist power simulation with `VDD_COR` off | no `VDD_AON` flop unknown, first trace matches | passes with the banks from RTL and with the banks as their final netlist (3,989 `VDD_AON` state cells watched, 0 unknown, 2,048 of 2,048 first-trace bins matching) | `make check-power-sim`, `make check-power-sim-banks`, `make signoff` of 2ea14d6 |
+| Scan shift at 25 MHz, no chain across domains | every chain flushed, `cor_pwr_req` and bank resets steady | passes on the final netlists; crossings pass | `make check-scan`, top sign-off run, `make signoff` of 2ea14d6 |
+| Memory BIST for all nine macros on the final netlist | every macro flagged by its own fault | `mbist_fault` passes in the final-netlist bench | gatesim in the top sign-off run, `make signoff` of 2ea14d6 |
+| Cells | bank 28,000, top 30,000 locked | bank 18,520; top own logic 20,598 at synthesis, 28,906 placed with tree, repair, ECO and spare cells | sign-off runs, `make signoff` of 2ea14d6 |
+| Power | a correlation pass with trace readout | 136.58 mW at the typical corner (clock 18.87 mW), the four banks at 25.94 mW each included | top sign-off run, `make signoff` of 2ea14d6 |
 
 Static IR drop at the power of a correlation pass, with each rail fed at its pins:
 
@@ -66,10 +68,11 @@ put the top's `VSS` about 1.5 times higher (runs/yoke_otdr_pass_ir.rst), which i
 
 Release 1.1's figures come from its last development build (runs/release_1_1_development.rst, D4
 on 94c4ce6), and release 1.0's from its release build and the rebuild of its databases
-(runs/release_1_0_baseline.rst). The release 1.2 build ran the same flow with the repaired RTL and
-wider TopMetal1 straps (runs/release_1_2.rst).
+(runs/release_1_0_baseline.rst). Release 1.2 ran the same flow with the repaired RTL and wider
+TopMetal1 straps (runs/release_1_2.rst), and `make signoff` of 2ea14d6 gave the same figures
+(runs/release_1_2_signoff.rst).
 
-| Target of release 1.1 | Release 1.0 | Release 1.1 development | Release 1.2 build | Status on the release 1.2 build |
+| Target of release 1.1 | Release 1.0 | Release 1.1 development | Release 1.2, `make signoff` of 2ea14d6 | Status |
 |---|---|---|---|---|
 | Global-route stage: setup within 0.1 ns of met in every scene, no slew or capacitance miss | -1.833 ns, 38 rows over a limit | +0.135 ns, none | +0.117 ns, none | met |
 | Routed database before the ECO: setup within 0.1 ns of met, no slew or capacitance miss | -0.679 ns, 19 nets | +0.511 ns, 4 nets | -0.583 ns, 7 pins | missed; one ECO round closes it |
@@ -89,35 +92,32 @@ release 1.2, the self-checking bench (twelve runs, all passing on RTL and on the
 the top, `mbist_fault` planting a stuck read bit in each macro) and the skew bench for the two
 asynchronous crossings that a zero-delay run cannot show (`make check-skew`, in CI), coverage,
 mutants, the constraints for `func_on`, `func_off` and `scan_shift`, the UPF, and both levels
-through GDS on the release 1.2 build. The bank signs off (SIGNOFF PASS, 28 checks, recorded). The
-own checks pass on the release 1.2 build's final netlists: `check-upf`, `check-scan`,
-`check-reset-x`, `check-power-sim`, `check-power-sim-banks` (86 minutes), `check-floorplan` and
-`check-flat-timing`, each failing on its case, `check-electrical-case` and `report-spares`. Four of the six mutants that
-survive the benches (1, 20, 102 and 111) are proved unobservable by k-induction on the smallest
-group of units that masks each (`make check-mutant-proofs`, in CI, with a caught mutant as its
-failing case), two of them under stated assumptions on the AHB-Lite reset rule and on the bridge's
-request spacing (runs/mutant_proofs.rst). signoff/pending lists the release 1.1 targets that the
-release 1.2 build still misses, as the project's own items with their figures.
+through GDS. `make signoff` on a clean checkout of 2ea14d6 gave SIGNOFF PASS at both levels (29
+checks for the bank, 31 for the top), and `--release` runs on its build passed as well. The own
+checks pass on its final netlists: `check-upf`, `check-scan`, `check-reset-x`, `check-power-sim`,
+`check-power-sim-banks` (85 minutes), `check-floorplan` and `check-flat-timing`, each failing on
+its case, `check-electrical-case` and `report-spares`. Four of the six mutants that survive the
+benches (1, 20, 102 and 111) are proved unobservable by k-induction on the smallest group of units
+that masks each (`make check-mutant-proofs`, in CI, with a caught mutant as its failing case), two
+of them under stated assumptions on the AHB-Lite reset rule and on the bridge's request spacing
+(runs/mutant_proofs.rst). signoff/pending lists the release 1.1 targets that release 1.2 still
+misses, as the project's own items with their figures.
 
 Open:
-- the top's `signoff run ... --release` was not made; its `--record` run on the same database gave
-  SIGNOFF PASS (30 checks), and the bank's `--release` run passed (29 checks);
 - mutant survivor 28 (the code store's run flag set at a stop) is argued unobservable at the
   ports, not proved. Its proof on the sequencer, code store, broadcast and four banks stayed
   undecided by k-induction and by PDR in 900 s (runs/mutant_proofs.rst);
 - mutant survivor 115 (the clamp enable without its set by the clamp's power-good) is argued
   unobservable at the ports, because only a correlation reads the clamped results and a loss
   during one sets `TRACE_INVALID`. It has no bench run and no proof (runs/mutant_proofs.rst);
-- the release 1.2 build is not a clean-checkout `make signoff`: the bank's databases come from a
-  build of the unchanged bank inputs in the same build folder, the top was built with
-  `make top-final-views top-gds`, and the sign-off runs, the own checks, flat timing and the
-  hand-off were run as make's own targets one after the other (runs/release_1_2.rst);
 - the pdn stage's own check of rail stacks against the SRAM straps looks only at stacks that keep
   their TopVia1. With the 30 um straps it missed six Metal5 gaps, which the rail-pad stage after
   the ECO now fills (runs/release_1_2.rst); the check itself is unchanged;
 - the bench leaves out part (a) of the canceller's rounding case (convergence from zero over a full
   average of 8,192 samples), because it alone would take about 4 s of the bench's 40 s;
-- targets of release 1.1 still missed on the release 1.2 build, each with its cause in the records:
+- `make report-cell-origin` counts the spare cells among the repair cells unless it is given
+  `CELL_ORIGIN_SPARES='spare_*'`;
+- targets of release 1.1 still missed in release 1.2, each with its cause in the records:
   the repair and ECO cells (2,884 against at most 1,714; the kit's fanout limit of 8 alone asks for
   about 1,080 buffers at global placement), the routed database before the ECO (-0.583 ns and 7
   pins up to 1.20 times a limit, from nets of the trace accumulator that detailed routing
@@ -135,7 +135,7 @@ proofs), KLayout with its Python module, Python 3.11 or later, GNU make, and the
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` (function checks with coverage and mutants on both levels, the skew bench, the proofs of four surviving mutants and their case, the bank through global placement with its floorplan check and that check's failing case, the ECO's electrical report reader on its case, early constraint checks on both levels) |
-| `make -j2 signoff THREADS=10` | both levels from RTL to GDS and views, `signoff run` on the bank and then the top, `make handoff`, and the project's own checks with their failing cases; with `-j2` the netlist checks (`CHECK_JOBS` at a time) run beside the sign-off runs. Release 1.0's build took 2 h 06 min to the top's routed database, 3 h 40 min to the end of flat timing, and 5 h 11 min in all, the bank netlist simulation (2 h 24 min) being last; the repeat on 44da588 took 4 h 29 min (runs/release_1_0.rst) |
+| `make -j2 signoff THREADS=8 CHECK_JOBS=4` | both levels from RTL to GDS and views, `signoff run` on the bank and then the top, `make handoff`, and the project's own checks with their failing cases; with `-j2` the netlist checks (`CHECK_JOBS` at a time) run beside the sign-off runs. The run on 2ea14d6 took 1 h 30 min to the top's routed database, 3 h 01 min to the end of flat timing, and 3 h 28 min in all, the bank netlist simulation (85 min) being last (runs/release_1_2_signoff.rst) |
 | `make bank-place bank-route bank-gds bank-final-views` | corr_bank through placement, clock tree, routing and GDS, with its final netlist and views |
 | `make top-place top-cts top-grt top-route top-eco top-gds top-final-views` | yoke_otdr on the routed bank's views: placement, clock tree, repair on global routes, routing with antenna rounds, the ECO stage in two rounds (eco, then eco2 on its output), GDS and views |
 | `make check-floorplan check-upf` | the floorplan and scan check of the bank, the UPF and clamp check of the routed top |
@@ -170,20 +170,27 @@ final database into build/handoff/corr_bank/ and build/handoff/yoke_otdr/:
 | UPF | yoke_otdr.upf |
 
 build/handoff/manifest.txt names the commit that the views were written from and a digest of each
-view. In the release build the manifest names 43d8eee, and in its repeat 44da588. How to read the views is in
+view. In release 1.2's `make signoff` the manifest names 2ea14d6. How to read the views is in
 doc/integration.rst. The copy compares no dates, so a view left stale by a stage run by hand
 outside make is not caught.
 
 ## Release
 
-Release 1.2 was built on 2026-12-26 and 27 from the files of 2c36c7d, with the rail-pad stage of
-6f8baf7 after the top's second ECO round (runs/release_1_2.rst). The bank's databases come from a
-build of its unchanged inputs in the same build folder; it was not a clean-checkout `make signoff`.
+Release 1.2 is commit 2ea14d6. `make -j2 signoff THREADS=8 CHECK_JOBS=4` on a clean checkout with
+an empty build folder rebuilt both levels from RTL to GDS, ECO rounds included, from 03:34 to
+07:02 on 2026-12-27, with exit status 0 (runs/release_1_2_signoff.rst). Its figures and final
+netlists equal those of the first release 1.2 build, which was put together from separate make
+targets (runs/release_1_2.rst).
 
-| Level | Verdict | Open items |
-|---|---|---|
-| corr_bank | SIGNOFF PASS, 28 passed (`--record`, 22:30 to 22:58); `--release`: SIGNOFF PASS, 29 passed (01:41 to 01:55) | none |
-| yoke_otdr | SIGNOFF PASS, 30 passed (`--record`, 01:38 to 02:20 on 2026-12-27); `--release` not run | none of the command's; the release 1.1 targets in signoff/pending |
+| Level | `make signoff` | `--release` on the same build | Open items |
+|---|---|---|---|
+| corr_bank | SIGNOFF PASS, 29 passed (03:54 to 04:02) | SIGNOFF PASS, 29 passed (06:15 to 06:32) | none |
+| yoke_otdr | SIGNOFF PASS, 31 passed (05:37 to 06:12) | SIGNOFF PASS, 31 passed (06:15 to 06:44) | none of the command's; the release 1.1 targets in signoff/pending |
+
+Own checks in the same run: `check-reset-x`, `check-floorplan`, `check-scan`, `check-upf`,
+`check-power-sim` and `check-flat-timing` pass and each fails on its case, `check-electrical-case`
+and `report-spares` pass, and `check-power-sim-banks` passes in 85 minutes (05:37 to 07:02), every
+first-trace bin matching the model and no `VDD_AON` state cell going unknown.
 
 Release 1.0 is commit 43d8eee, built by `make -j2 signoff THREADS=10` from a clean checkout with an
 empty build folder on 2026-12-25, followed by `make handoff` and the two release runs
