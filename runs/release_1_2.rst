@@ -177,6 +177,6 @@ Not run
 - ``make signoff`` from a clean checkout: the bank's databases are from a build of the unchanged
   bank inputs in the same folder, and the steps above ran as make's own targets one after another.
 - ``signoff run signoff/yoke_otdr.toml --release``.
-
-Both were run later on a clean checkout of 2ea14d6 and passed (runs/release_1_2_signoff.rst).
 - The top's power over the whole workload, which sign-off no longer measures.
+
+The first two were run later on a clean checkout of 2ea14d6 and passed (runs/release_1_2_signoff.rst).

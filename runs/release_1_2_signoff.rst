@@ -54,7 +54,8 @@ levels read ``changed``, so every database comes from this run.
 Both sign-off runs passed lock, because the locked limits stood beside the checkout. The figures
 equal those of the release 1.2 build, stage by stage, and the final netlists of both levels are
 byte-identical to that build's (MD5 207b7bf6... for the top, 4535c85d... for the bank). The GDS
-files differ in their bytes from that build's. What differs was not examined.
+files differ in their bytes from that build's. What differs was not examined. No new layout picture
+was drawn: runs/yoke_otdr_routed.png and runs/yoke_otdr_congestion.png come from that build.
 
 Sign-off
 --------
